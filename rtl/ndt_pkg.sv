@@ -38,6 +38,8 @@ package ndt_pkg;
     return crc;
   endfunction
 
+  // Each field takes only its own bits of the hash
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [1:0] hash_partition(input logic [15:0] hash);
     return hash[1:0];
   endfunction
@@ -52,5 +54,6 @@ package ndt_pkg;
   function automatic logic [7:0] hash_slot(input logic [15:0] hash);
     return hash[15:8];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

@@ -1,0 +1,49 @@
+// ============================================================================
+// ndt_pipe.sv
+// Register stages for long partition links
+// ============================================================================
+
+module ndt_pipe #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] in_bus,
+  output logic [WIDTH-1:0] out_bus
+);
+
+  logic [WIDTH-1:0] stage_q [STAGES];
+
+  for (genvar i = 0; i < STAGES; i++) begin : g_stage
+    logic [WIDTH-1:0] stage_in;
+
+    if (i == 0) begin : g_first
+      assign stage_in = in_bus;
+    end else begin : g_next
+      assign stage_in = stage_q[i-1];
+    end
+
+    // Bit 0 is the valid or pulse bit and the only one with a reset. The
+    // upper bits load only with it to keep them quiet between transfers.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_q[i][0] <= 1'b0;
+      end else begin
+        stage_q[i][0] <= stage_in[0];
+      end
+    end
+
+    // Payload
+    if (WIDTH > 1) begin : g_payload
+      always_ff @(posedge clk) begin
+        if (stage_in[0]) begin
+          stage_q[i][WIDTH-1:1] <= stage_in[WIDTH-1:1];
+        end
+      end
+    end
+  end
+
+  assign out_bus = stage_q[STAGES-1];
+
+endmodule

@@ -1,0 +1,48 @@
+// ============================================================================
+// ndt_sync_reset.sv
+// Reset synchronizer with scan bypass
+// ============================================================================
+
+module ndt_sync_reset (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] sync_q;
+  logic [1:0] hold_q;
+
+  // Asynchronous assertion, synchronous release
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      sync_q <= 2'b00;
+    end else begin
+      sync_q <= {sync_q[0], 1'b1};
+    end
+  end
+
+  // Plain flops, so the distributed reset is an ordinary timed path
+  always_ff @(posedge clk) begin
+    hold_q <= {hold_q[0], sync_q[1]};
+  end
+
+  // Scan control drives the reset straight from the pin. The select is built
+  // from kit cells so that synthesis adds no consensus term, which would leave
+  // a structural path from the raw pin to the logic in functional mode.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (hold_q[1]),
+    .Y  (rst_out_n)
+  );
+
+endmodule

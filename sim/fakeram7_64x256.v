@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram7_64x256.v
+// Behavioural model of the 64 x 256 single-port SRAM
+// ============================================================================
+
+module fakeram7_64x256 (
+  output reg  [255:0]  rd_out,
+  input  wire [255:0]  wd_in,
+  input  wire [5:0]    addr_in,
+  input  wire          we_in,
+  input  wire          ce_in,
+  input  wire          clk
+);
+
+  reg [255:0] mem [0:63];
+
+  // A write replaces the word. rd_out keeps its last value during a write,
+  // which stands in for the undefined output of the macro.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
