@@ -1,0 +1,177 @@
+// ============================================================================
+// ndt_fp_mul.sv
+// FP32 multiplier, three stages
+// ============================================================================
+
+module ndt_fp_mul #(
+  parameter int TAG_WIDTH = 1
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 in_valid,
+  input  logic [TAG_WIDTH-1:0] in_tag,
+  input  logic [31:0]          in_a,
+  input  logic [31:0]          in_b,
+  output logic                 out_valid,
+  output logic [TAG_WIDTH-1:0] out_tag,
+  output logic [31:0]          out_result
+);
+
+  localparam logic [1:0] KIND_NORMAL = 2'd0;
+  localparam logic [1:0] KIND_ZERO   = 2'd1;
+  localparam logic [1:0] KIND_INF    = 2'd2;
+  localparam logic [1:0] KIND_NAN    = 2'd3;
+
+  // ==========================================================================
+  // Operand register
+  // ==========================================================================
+
+  logic                 valid_0;
+  logic [TAG_WIDTH-1:0] tag_0;
+  logic [31:0]          a_0;
+  logic [31:0]          b_0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_0 <= 1'b0;
+    end else begin
+      valid_0 <= in_valid;
+    end
+    tag_0 <= in_tag;
+    a_0 <= in_a;
+    b_0 <= in_b;
+  end
+
+  // ==========================================================================
+  // Unpack and partial products
+  // ==========================================================================
+
+  logic        a_zero;
+  logic        a_inf;
+  logic        a_nan;
+  logic        b_zero;
+  logic        b_inf;
+  logic        b_nan;
+  logic [23:0] a_mantissa;
+  logic [23:0] b_mantissa;
+  logic [1:0]  kind;
+
+  assign a_zero = (a_0[30:23] == 8'd0);
+  assign a_inf = (a_0[30:23] == 8'hFF) && (a_0[22:0] == 23'd0);
+  assign a_nan = (a_0[30:23] == 8'hFF) && (a_0[22:0] != 23'd0);
+  assign b_zero = (b_0[30:23] == 8'd0);
+  assign b_inf = (b_0[30:23] == 8'hFF) && (b_0[22:0] == 23'd0);
+  assign b_nan = (b_0[30:23] == 8'hFF) && (b_0[22:0] != 23'd0);
+  assign a_mantissa = {1'b1, a_0[22:0]};
+  assign b_mantissa = {1'b1, b_0[22:0]};
+
+  always_comb begin
+    if (a_nan || b_nan || (a_inf && b_zero) || (a_zero && b_inf)) begin
+      kind = KIND_NAN;
+    end else if (a_inf || b_inf) begin
+      kind = KIND_INF;
+    end else if (a_zero || b_zero) begin
+      kind = KIND_ZERO;
+    end else begin
+      kind = KIND_NORMAL;
+    end
+  end
+
+  logic                 valid_1;
+  logic [TAG_WIDTH-1:0] tag_1;
+  logic                 sign_1;
+  logic [1:0]           kind_1;
+  logic signed [9:0]    exponent_1;
+  logic [35:0]          low_1;
+  logic [35:0]          high_1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+    end else begin
+      valid_1 <= valid_0;
+    end
+    tag_1 <= tag_0;
+    sign_1 <= a_0[31] ^ b_0[31];
+    kind_1 <= kind;
+    exponent_1 <= $signed({2'b00, a_0[30:23]}) + $signed({2'b00, b_0[30:23]}) - 10'sd127;
+    low_1 <= a_mantissa * b_mantissa[11:0];
+    high_1 <= a_mantissa * b_mantissa[23:12];
+  end
+
+  // ==========================================================================
+  // Product and normalize
+  // ==========================================================================
+
+  logic [47:0] product;
+  logic        carry;
+
+  assign product = {high_1, 12'd0} + {12'd0, low_1};
+  assign carry = product[47];
+
+  logic                 valid_2;
+  logic [TAG_WIDTH-1:0] tag_2;
+  logic                 sign_2;
+  logic [1:0]           kind_2;
+  logic signed [9:0]    exponent_2;
+  logic [22:0]          fraction_2;
+  logic                 round_2;
+  logic                 sticky_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1;
+    end
+    tag_2 <= tag_1;
+    sign_2 <= sign_1;
+    kind_2 <= kind_1;
+    exponent_2 <= exponent_1 + $signed({9'd0, carry});
+    if (carry) begin
+      fraction_2 <= product[46:24];
+      round_2 <= product[23];
+      sticky_2 <= (product[22:0] != 23'd0);
+    end else begin
+      fraction_2 <= product[45:23];
+      round_2 <= product[22];
+      sticky_2 <= (product[21:0] != 22'd0);
+    end
+  end
+
+  // ==========================================================================
+  // Round and pack
+  // ==========================================================================
+
+  // Below 2^-126 only a product that rounds up to the smallest normal at
+  // subnormal precision survives the flush.
+  logic              round_up;
+  logic [23:0]       rounded;
+  logic signed [9:0] exponent_rounded;
+
+  assign round_up = round_2 && (sticky_2 || fraction_2[0]);
+  assign rounded = {1'b0, fraction_2} + 24'(round_up);
+  assign exponent_rounded = exponent_2 + $signed({9'd0, rounded[23]});
+
+  always_comb begin
+    if (kind_2 == KIND_NAN) begin
+      out_result = 32'h7FC00000;
+    end else if (kind_2 == KIND_INF) begin
+      out_result = {sign_2, 8'hFF, 23'd0};
+    end else if (kind_2 == KIND_ZERO) begin
+      out_result = {sign_2, 31'd0};
+    end else if (exponent_2 == 10'sd0 && fraction_2 == 23'h7FFFFF) begin
+      out_result = {sign_2, 8'd1, 23'd0};
+    end else if (exponent_2 <= 10'sd0) begin
+      out_result = {sign_2, 31'd0};
+    end else if (exponent_rounded >= 10'sd255) begin
+      out_result = {sign_2, 8'hFF, 23'd0};
+    end else begin
+      out_result = {sign_2, exponent_rounded[7:0], rounded[22:0]};
+    end
+  end
+
+  assign out_valid = valid_2;
+  assign out_tag = tag_2;
+
+endmodule
