@@ -48,6 +48,7 @@ module ndt_bank (
   logic [DELTA_BITS-1:0] cand_delta;
   logic                  cand_follow;
   logic                  ports_busy;
+  logic                  probe_wanted;
   logic                  issue;
   logic                  issue_live;
   logic                  probe_read;
@@ -75,6 +76,7 @@ module ndt_bank (
   logic                  prb_follow_q;
   logic                  prb_cont_q;
   logic [DELTA_BITS-1:0] prb_delta_q;
+  logic [7:0]            prb_next_slot_q;
 
   // Resolve stage
   logic                  res_valid_q;
@@ -137,7 +139,7 @@ module ndt_bank (
   logic [7:0]            wr_slot_q;
   logic [SUM_BITS-1:0]   wr_sum_q;
   logic                  wr_sat_q;
-  logic                  wr_write;
+  logic                  wr_write_q;
 
   // Write history
   logic                  hist_valid_q [2];
@@ -158,6 +160,7 @@ module ndt_bank (
   logic [29:0]           replay_key_q   [2];
   logic [7:0]            replay_home_q  [2];
   logic [1:0]            replay_index_q [2];
+  logic [7:0]            replay_slot_q  [2];
   logic [DELTA_BITS-1:0] replay_delta_q [2];
 
   // Status
@@ -199,18 +202,21 @@ module ndt_bank (
       cand_home  = replay_home_q[0];
       cand_index = replay_index_q[0];
       cand_delta = replay_delta_q[0];
+      probe_slot = replay_slot_q[0];
     end else if (in_valid) begin
       cand_valid = 1'b1;
       cand_key   = in_key;
       cand_home  = in_home;
       cand_index = 2'd0;
       cand_delta = in_delta;
+      probe_slot = in_home;
     end else begin
       cand_valid = prb_valid_q & ~prb_follow_q & (prb_index_q != 2'd3) & (~prb_cont_q | res_other);
       cand_key   = prb_key_q;
       cand_home  = prb_home_q;
       cand_index = prb_index_q + 2'd1;
       cand_delta = prb_delta_q;
+      probe_slot = prb_next_slot_q;
     end
   end
 
@@ -222,12 +228,18 @@ module ndt_bank (
                         (wr_valid_q  & (wr_key_q  == cand_key)));
 
   // A follower needs neither macro, a probe needs both
-  assign ports_busy  = clear_active_q | wr_write | drain_read | drain_clear;
+  assign ports_busy  = clear_active_q | wr_write_q | drain_read | drain_clear;
   assign issue       = cand_valid & ~clear_active_q & (cand_follow | ~ports_busy);
   assign issue_live  = issue & ~flush;
   assign probe_read  = issue & ~cand_follow;
-  assign probe_slot  = cand_home + {6'd0, cand_index};
   assign in_pop      = issue_live & cand_from_fifo;
+
+  // Every candidate reads both macros whether or not it issues, so that
+  // their enables and address depend on flops alone and not on the key
+  // compares or the resolve stage. Only an issued read loads the result
+  // registers, which makes the others harmless.
+  assign probe_wanted = cand_from_replay | in_valid |
+                        (prb_valid_q & ~prb_follow_q & (prb_index_q != 2'd3));
 
   // ==========================================================================
   // Macros
@@ -249,7 +261,7 @@ module ndt_bank (
       data_ce   = 1'b1;
       data_we   = 1'b1;
       data_addr = clear_slot_q;
-    end else if (wr_write) begin
+    end else if (wr_write_q) begin
       key_ce       = wr_alloc_q;
       key_we       = wr_alloc_q;
       key_addr     = wr_slot_q;
@@ -270,13 +282,13 @@ module ndt_bank (
       key_addr  = drain_slot;
       data_ce   = 1'b1;
       data_addr = drain_slot;
-    end else if (probe_read) begin
+    end else if (probe_wanted) begin
       key_ce  = 1'b1;
       data_ce = 1'b1;
     end
   end
 
-  assign read_issued = ~clear_active_q & ~wr_write & ~drain_clear & (drain_read | probe_read);
+  assign read_issued = ~clear_active_q & ~wr_write_q & ~drain_clear & (drain_read | probe_read);
 
   ndt_sram_256x32 u_key_ram (
     .clk     (clk),
@@ -312,13 +324,14 @@ module ndt_bank (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      prb_key_q    <= cand_key;
-      prb_home_q   <= cand_home;
-      prb_slot_q   <= probe_slot;
-      prb_index_q  <= cand_index;
-      prb_follow_q <= cand_follow;
-      prb_cont_q   <= cand_cont;
-      prb_delta_q  <= cand_delta;
+      prb_key_q       <= cand_key;
+      prb_home_q      <= cand_home;
+      prb_slot_q      <= probe_slot;
+      prb_index_q     <= cand_index;
+      prb_follow_q    <= cand_follow;
+      prb_cont_q      <= cand_cont;
+      prb_delta_q     <= cand_delta;
+      prb_next_slot_q <= probe_slot + 8'd1;
     end
   end
 
@@ -479,22 +492,26 @@ module ndt_bank (
       replay_home_q[0]  <= res_home_q;
       replay_index_q[0] <= res_index_q + 2'd1;
       replay_delta_q[0] <= res_delta_q;
+      replay_slot_q[0]  <= res_slot_q + 8'd1;
       if (squash_probe) begin
         replay_key_q[1]   <= prb_key_q;
         replay_home_q[1]  <= prb_home_q;
         replay_index_q[1] <= prb_index_q;
         replay_delta_q[1] <= prb_delta_q;
+        replay_slot_q[1]  <= prb_slot_q;
       end else begin
         replay_key_q[1]   <= replay_key_q[0];
         replay_home_q[1]  <= replay_home_q[0];
         replay_index_q[1] <= replay_index_q[0];
         replay_delta_q[1] <= replay_delta_q[0];
+        replay_slot_q[1]  <= replay_slot_q[0];
       end
     end else if (issue_live && cand_from_replay) begin
       replay_key_q[0]   <= replay_key_q[1];
       replay_home_q[0]  <= replay_home_q[1];
       replay_index_q[0] <= replay_index_q[1];
       replay_delta_q[0] <= replay_delta_q[1];
+      replay_slot_q[0]  <= replay_slot_q[1];
     end
   end
 
@@ -555,10 +572,12 @@ module ndt_bank (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid_q      <= 1'b0;
+      wr_write_q      <= 1'b0;
       hist_valid_q[0] <= 1'b0;
       hist_valid_q[1] <= 1'b0;
     end else begin
       wr_valid_q      <= acc_valid_q;
+      wr_write_q      <= acc_valid_q & ~acc_drop_q;
       hist_valid_q[0] <= wr_valid_q;
       hist_valid_q[1] <= hist_valid_q[0];
     end
@@ -580,15 +599,13 @@ module ndt_bank (
     end
   end
 
-  assign wr_write = wr_valid_q & ~wr_drop_q;
-
   always_ff @(posedge clk) begin
     if (wr_valid_q) begin
       hist_drop_q[0] <= wr_drop_q;
       hist_key_q[0]  <= wr_key_q;
       hist_slot_q[0] <= wr_slot_q;
     end
-    if (wr_write) begin
+    if (wr_write_q) begin
       hist_sum_q[0] <= wr_sum_q;
       hist_sat_q[0] <= wr_sat_q;
     end

@@ -40,10 +40,19 @@ module ndt_drain
   logic [2:0]   bank_q;
   logic [2:0]   beat_q;
   logic [3:0]   credit_q;
+  logic [2:0]   next_bank;
+
+  logic [NUM_BANKS-1:0] read_q;
+  logic [NUM_BANKS-1:0] clear_q;
+  logic [NUM_BANKS-1:0] this_select;
+  logic [NUM_BANKS-1:0] next_select;
 
   logic [30:0]  key_word;
   logic [351:0] data_word;
+  logic [29:0]  image_key_q;
+  logic [351:0] image_data_q;
   logic [383:0] image;
+  logic [63:0]  image_beat;
   logic         eligible;
   logic         has_credit;
   logic         last_bin;
@@ -60,15 +69,38 @@ module ndt_drain
     end
   end
 
-  assign image    = {data_word, 2'b00, key_word[29:0]};
   assign eligible = key_word[30] & (data_word[15:0] >= 16'(MIN_POINTS));
   assign last_bin = (slot_q == 8'd255) & (bank_q == LAST_BANK);
+
+  // Bin image
+  // The selected bin is registered in the check cycle, before the beats
+  // leave, because the banks lie too far from the drain pins for the bank
+  // and beat selects to share one cycle.
+  always_ff @(posedge clk) begin
+    if (state_q == DRAIN_CHECK) begin
+      image_key_q  <= key_word[29:0];
+      image_data_q <= data_word;
+    end
+  end
+
+  assign image = {image_data_q, 2'b00, image_key_q};
+
+  always_comb begin
+    case (beat_q)
+      3'd0:    image_beat = image[63:0];
+      3'd1:    image_beat = image[127:64];
+      3'd2:    image_beat = image[191:128];
+      3'd3:    image_beat = image[255:192];
+      3'd4:    image_beat = image[319:256];
+      default: image_beat = image[383:320];
+    endcase
+  end
 
   // Drain credits
   assign has_credit = (credit_q != 4'd0);
   assign beat_valid = has_credit & ((state_q == DRAIN_SEND) | (state_q == DRAIN_END));
   assign beat_last  = (state_q == DRAIN_END);
-  assign beat_data  = (state_q == DRAIN_END) ? 64'd0 : image[64*beat_q +: 64];
+  assign beat_data  = (state_q == DRAIN_END) ? 64'd0 : image_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,12 +113,18 @@ module ndt_drain
   end
 
   // Bank access
+  // The read and clear strobes reach every bank, so they come straight from
+  // flops set one state ahead.
+  assign next_bank = (bank_q == LAST_BANK) ? 3'd0 : bank_q + 3'd1;
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_access
-    assign bank_read[b]  = (state_q == DRAIN_READ)  & (bank_q == b[2:0]);
-    assign bank_clear[b] = (state_q == DRAIN_CHECK) & (bank_q == b[2:0]);
+    assign this_select[b] = (bank_q == b[2:0]);
+    assign next_select[b] = (next_bank == b[2:0]);
   end
 
-  assign slot = slot_q;
+  assign bank_read  = read_q;
+  assign bank_clear = clear_q;
+  assign slot       = slot_q;
 
   // Scan sequence
   always_ff @(posedge clk) begin
@@ -95,13 +133,18 @@ module ndt_drain
       slot_q  <= 8'd0;
       bank_q  <= 3'd0;
       beat_q  <= 3'd0;
+      read_q  <= '0;
+      clear_q <= '0;
     end else begin
+      read_q  <= '0;
+      clear_q <= '0;
       case (state_q)
         DRAIN_IDLE: begin
           if (start) begin
             state_q <= DRAIN_READ;
             slot_q  <= 8'd0;
             bank_q  <= 3'd0;
+            read_q  <= NUM_BANKS'(1);
           end
         end
         DRAIN_READ: begin
@@ -109,6 +152,7 @@ module ndt_drain
         end
         DRAIN_WAIT: begin
           state_q <= DRAIN_CHECK;
+          clear_q <= this_select;
         end
         DRAIN_CHECK: begin
           beat_q <= 3'd0;
@@ -118,8 +162,9 @@ module ndt_drain
             state_q <= DRAIN_END;
           end else begin
             state_q <= DRAIN_READ;
-            bank_q  <= (bank_q == LAST_BANK) ? 3'd0 : bank_q + 3'd1;
+            bank_q  <= next_bank;
             slot_q  <= (bank_q == LAST_BANK) ? slot_q + 8'd1 : slot_q;
+            read_q  <= next_select;
           end
         end
         DRAIN_SEND: begin
@@ -130,8 +175,9 @@ module ndt_drain
                 state_q <= DRAIN_END;
               end else begin
                 state_q <= DRAIN_READ;
-                bank_q  <= (bank_q == LAST_BANK) ? 3'd0 : bank_q + 3'd1;
+                bank_q  <= next_bank;
                 slot_q  <= (bank_q == LAST_BANK) ? slot_q + 8'd1 : slot_q;
+                read_q  <= next_select;
               end
             end
           end

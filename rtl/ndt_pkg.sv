@@ -19,8 +19,8 @@ package ndt_pkg;
   localparam int DRN_CREDITS       = 8;
 
   // Scan chains
-  localparam int PART_SCAN_CHAINS  = 16;
-  localparam int TOP_SCAN_CHAINS   = 16;
+  localparam int PART_SCAN_CHAINS  = 20;
+  localparam int TOP_SCAN_CHAINS   = 20;
   localparam int SCAN_CHAINS       = TOP_SCAN_CHAINS + 4 * PART_SCAN_CHAINS;
 
   // CRC-16, polynomial 0x1021, seed 0xFFFF, key fed from bit 29 down
