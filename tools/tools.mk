@@ -1,0 +1,27 @@
+# ============================================================================
+# tools.mk
+# Stage commands mapped to the installed tools
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+SYNTHESIS      = gatesyn tools/synth.tcl
+LAYOUT         = laypnr -exit
+SIMULATOR      = poppy sim
+EQUIVALENCE    = eqcheck --config
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1)
+
+# ----------------------------------------------------------------------------
+# Options
+# ----------------------------------------------------------------------------
+
+# The layout tool's repair_design leaves the nets of ports under case analysis
+# unbuffered without this option, and scan_en is one of them in func mode.
+REPAIR_DESIGN_ARGS = -case_ports
+
+# Register copies would break the pairing of registers in the equivalence
+# proof, so setup repair makes none.
+REPAIR_TIMING_ARGS = -copy_registers off
