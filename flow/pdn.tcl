@@ -1,0 +1,69 @@
+# ============================================================================
+# pdn.tcl
+# Power grid of the partition
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings/common.tcl
+source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+
+read_stage $build_dir/3_pins.odb
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The M8 straps are the partition's supply pins. The top lays its M9 straps
+# across them.
+define_pdn_grid -name core -voltage_domains CORE -pins M8
+
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
+foreach layer {M5 M6 M7 M8} {
+  lassign [set [string tolower $layer]_strap] width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays above M6 stand closer than the cut spacing rule allows.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $via_cut_pitch $via_cut_pitch]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $via_cut_pitch $via_cut_pitch]
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+
+# The SRAM supply rails run on M4 and are reached by the M5 straps above.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage 4_pdn

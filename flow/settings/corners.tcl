@@ -1,0 +1,155 @@
+# ============================================================================
+# corners.tcl
+# Two-corner loading for the stages behind placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set buffer_patterns   {BUF* HB*}
+set inverter_patterns {INV* CKINV*}
+set fill_masters      {}
+foreach vt {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set extraction_rules  $::env(PLATFORM_DIR)/rcx_patterns.rules
+set static_test_ports {test_mode scan_en}
+
+# ----------------------------------------------------------------------------
+# Loading
+# ----------------------------------------------------------------------------
+
+# Each corner takes its own cell libraries. The SRAMs have a typical view
+# only, which serves both.
+proc read_corner_stage {odb corners} {
+  array set lib_files [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)]
+
+  define_corners {*}$corners
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib $lib_files($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $odb
+
+  # A session of the fast corner alone takes that corner's derates.
+  if {$corners eq "fast"} {
+    set ::env(SIGNOFF_ROLE) fast
+  }
+  read_constraints
+
+  # Clock wires above the leaves are held to the automotive view's layers,
+  # and their estimates follow those layers.
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  namespace eval :: {source $::env(AUTO_VIEW)}
+  set ::clock_tree_layers $::automotive(clock_layers,$::level)
+  set_wire_rc -clock -layers $::clock_tree_layers
+  set_routing_layers -signal $::signal_layers \
+    -clock [lindex $::clock_tree_layers 0]-[lindex $::clock_tree_layers end]
+}
+
+# The flow mode leaves the test ports free so that shift paths get hold
+# repair. Both are held by case analysis in every mode that is signed off,
+# so their setup at the core period (into the scan and clock gate enables)
+# is not repaired.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  if {$::env(SDC_MODE) eq "flow"} {
+    set_false_path -setup -from [get_ports $::static_test_ports]
+  }
+}
+
+# Clock nets that drive only cells of the tree, and no clock pin of a
+# register, clock gate or macro
+proc upper_clock_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set tree_loads 0
+    set sink_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        incr sink_loads
+      } else {
+        incr tree_loads
+      }
+    }
+    if {$tree_loads && !$sink_loads} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# The clock layer range is also given net by net where the router has a
+# command for it (hook of the tool's make include).
+proc hold_clock_layers {} {
+  if {![info exists ::env(CLOCK_LAYERS_HOOK)] || $::env(CLOCK_LAYERS_HOOK) eq ""} {
+    return
+  }
+  set clock_layer_range [lindex $::clock_tree_layers 0]-[lindex $::clock_tree_layers end]
+  set upper_clock_nets [upper_clock_nets]
+  puts "clock nets above the leaves: [llength $upper_clock_nets]"
+  source $::env(CLOCK_LAYERS_HOOK)
+}
+
+proc clock_tree_cell_kind {master_name} {
+  foreach pattern $::buffer_patterns {
+    if {[string match $pattern $master_name]} {
+      return buffer
+    }
+  }
+  foreach pattern $::inverter_patterns {
+    if {[string match $pattern $master_name]} {
+      return inverter
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Figures as label and value pairs, one aligned line each
+proc write_figures {file figures} {
+  set channel [open $file w]
+  foreach {label value} $figures {
+    if {[string is double -strict $value] && ![string is integer -strict $value]} {
+      set value [format %.1f $value]
+    }
+    puts $channel [format "%-36s %12s" $label $value]
+  }
+  close $channel
+}
+
+# Worst slack and total negative slack in ps, late (max) or early (min)
+proc slack_figures {side} {
+  set unit [sta::unit_scale time]
+  list [expr {[sta::worst_slack_cmd $side] / $unit}] [expr {[sta::total_negative_slack_cmd $side] / $unit}]
+}
+
+# Figures of an earlier report as a dict of label and value
+proc read_figures {file} {
+  set figures [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^(.*\S)\s{2,}(\S+)$} $line -> label value]} {
+      dict set figures $label $value
+    }
+  }
+  close $channel
+  return $figures
+}

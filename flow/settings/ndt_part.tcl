@@ -1,0 +1,105 @@
+# ============================================================================
+# ndt_part.tcl
+# Layout settings of the map partition
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# An empty core size is derived from the netlist at the target utilization.
+# Repair at placement grew the cell area of the scan netlist by 1.38 times,
+# mostly in buffers for the 60 ps transition limit.
+set core_size          {}
+set trial_core_size    {242.0 173.0}
+set target_utilization 0.66
+set cell_growth        1.40
+set core_aspect        1.4
+set core_margin        0.540
+
+set bank_count         4
+set bank_regexp        {bank[^0-9]*([0-9]+)}
+set key_master         fakeram7_256x32
+set data_master        fakeram_256x128
+
+set tile_height        168.0
+set west_strip         20.0
+set east_strip         12.0
+set south_band_min     4.0
+set macro_halo         2.0
+
+# Macro rows snap to 2.16 um, a multiple of both the row height and the M4
+# track pitch, so that the SRAM pins on M4 lie on tracks. The router finds
+# no access to them otherwise.
+set macro_pitch_y      2.160
+
+# Back-to-back columns of neighbouring tiles keep this gap at least, since
+# the obstructions along the SRAM edges broke M4 spacing at 0.02 um.
+set macro_gap          0.216
+
+# Rows narrower than 14 um beside a macro get no taps.
+set channel_min        14.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chain_count   ports
+set scan_chain_limit   1000
+set scan_exclude       {}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_v        M5
+set pin_layer_h        M4
+set pin_spacing_tracks 2
+
+# Pin groups along the south edge, from west to east, as shares of its width.
+set pin_groups {
+  upd   0.02 0.14 {upd_valid upd_data* upd_credit}
+  west  0.16 0.46 {rst_n sts_*}
+  clock 0.49 0.51 {clk_core}
+  test  0.54 0.84 {scan_en test_mode scan_in* scan_out*}
+  drn   0.86 0.98 {drn_valid drn_data* drn_last drn_credit}
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Straps: width, spacing, pitch and offset in um
+set rail_width         0.018
+set m5_strap           {0.120 0.072 5.400 0.300}
+set m6_strap           {0.288 0.096 5.400 0.513}
+set m7_strap           {0.544 0.256 10.800 1.000}
+set m8_strap           {1.600 1.000 16.200 2.000}
+set via_cut_pitch      0.078
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+set place_density      0.70
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Registers on port paths must lie within 30 ps of the mean clock arrival.
+set clock_tree_skew      30.0
+
+# Routing added up to 10 ps to the slew at the leaves, so the tree aims at
+# 28 ps, well below the 40 ps limit. An SRAM clock pin (25 fF) took 84 ps
+# at SS from a BUFx4f leaf and 30 ps from a BUFx16f.
+set clock_tree_slew      28.0
+set macro_clock_pins     {clk}
+set macro_clock_buffer   BUFx16f_ASAP7_75t_L
+set macro_clock_inverter INVx13_ASAP7_75t_L
+
+# Hold inside the block reads 4 to 6 ps better than in flat timing of the
+# top, so it is repaired to 6 ps beyond the SDC's uncertainty.
+set hold_margin          6.0
