@@ -346,3 +346,6 @@ clean-level:
 
 # Rules and settings of the top level's own stages
 -include flow/top.mk
+
+# Checks run on every landing
+include ci.mk

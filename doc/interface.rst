@@ -269,9 +269,10 @@ only when ``csr_wstrb[0]`` is set.
 
 The handshakes are as follows:
 
-* AW and W are accepted together. ``csr_awready`` and ``csr_wready`` are high in the same
-  cycle, when ``csr_awvalid`` and ``csr_wvalid`` are both high and no write response is
-  pending.
+* AW and W are accepted together. ``csr_awready`` and ``csr_wready`` rise together in the
+  ``clk_reg`` cycle after one in which ``csr_awvalid`` and ``csr_wvalid`` were both high
+  with no write response pending. Ready is registered because a ready that follows the
+  valids in the same cycle leaves no time for the 780 ps input and output budgets.
 * ``csr_bvalid`` rises one cycle after the write is accepted and holds until
   ``csr_bready``. ``csr_bresp`` is OKAY (0b00), or SLVERR (0b10) for a refused CONFIG write.
 * ``csr_arready`` is high when no read response is pending, whatever ``csr_arvalid`` is.
@@ -449,8 +450,8 @@ domain leaves the port as it is, except where the table says otherwise.
      - Not defined until the first beat.
    * - ``csr_awready``, ``csr_wready``
      - low (register)
-     - High from the first ``clk_reg`` cycle after the release when ``csr_awvalid`` and
-       ``csr_wvalid`` are both high.
+     - Low until the release. After it they rise as in normal operation, one ``clk_reg``
+       cycle after a cycle in which ``csr_awvalid`` and ``csr_wvalid`` are both high.
    * - ``csr_arready``
      - low (register)
      - High from the first ``clk_reg`` cycle after the release.

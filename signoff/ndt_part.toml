@@ -1,0 +1,66 @@
+# ============================================================================
+# ndt_part.toml
+# Sign-off configuration of the map partition
+# ============================================================================
+
+include = "signoff/ndt_part.limits.toml"
+design  = "designs/ndt_part.json"
+
+[files]
+synth = "build/ndt_part/synth/ndt_part.v"
+def   = "build/ndt_part/final/ndt_part.def"
+gds   = "build/ndt_part/final/ndt_part.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ndt_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ndt_part.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets: half the core period on every partition port
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4348]
+output_ns = [0.0, 0.4348]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# The bench runs the partition where it stands in the top, so the top's
+# macros need their models here too
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]

@@ -1,0 +1,100 @@
+# ============================================================================
+# ndt_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include        = "signoff/ndt_top.limits.toml"
+design         = "design.json"
+related_clocks = [["clk_core", "clk_reg"]]
+
+[files]
+synth = "build/ndt_top/synth/ndt_top.v"
+def   = "build/ndt_top/final/ndt_top.def"
+gds   = "build/ndt_top/final/ndt_top.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ndt_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ndt_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's groups
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["clk_reg_en"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3478]
+output_ns = [0.0, 0.3478]
+
+[[timing.port]]
+name      = ["pt_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name      = ["rec_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.435]
+output_ns = [0.0, 0.435]
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["csr_*", "irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.780]
+output_ns = [0.0, 0.780]
+
+[[timing.port]]
+name      = ["scan_*", "test_mode", "rst_core_n", "rst_reg_n"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asserted asynchronously at the pins and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the pins drive the resets directly under scan control"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
