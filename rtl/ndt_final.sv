@@ -38,16 +38,18 @@ module ndt_final
   // ==========================================================================
 
   // Every unit must return its result before the context comes round again.
-  // The program is scheduled for CONTEXTS, which must be the divider's
-  // latency plus one, and for the conversion latency below.
+  // Results pass one register before they enter the ring, so the program is
+  // scheduled for CONTEXTS, which must be the divider's latency plus two, and
+  // for the conversion latency plus one.
   localparam int DIV_ITERATIONS  = 3;
   localparam int MUL_LATENCY     = 3;
   localparam int ADD_LATENCY     = 5;
   localparam int CONVERT_LATENCY = 2;
   localparam int DIV_LATENCY     = 1 + (24 + DIV_ITERATIONS - 1) / DIV_ITERATIONS;
-  localparam int MUL_WRITE       = MUL_LATENCY + 1;
-  localparam int ADD_WRITE       = ADD_LATENCY + 1;
-  localparam int DIV_WRITE       = (DIV_LATENCY + 1) % CONTEXTS;
+  localparam int MUL_WRITE       = MUL_LATENCY + 2;
+  localparam int ADD_WRITE       = ADD_LATENCY + 2;
+  localparam int DIV_WRITE       = (DIV_LATENCY + 2) % CONTEXTS;
+  localparam int CONVERT_WRITE   = CONVERT_LATENCY + 2;
   localparam int TICKET_WIDTH    = $clog2(CONTEXTS);
   localparam int CONVERSIONS     = 13;
 
@@ -84,7 +86,7 @@ module ndt_final
 
   // A voxel takes a free context at the head, and its 13 values are then
   // converted on consecutive cycles while the source holds the input. Value
-  // i lands at ring position i + 3 (modulo CONTEXTS), where the new context
+  // i lands at ring position i + 4 (modulo CONTEXTS), where the new context
   // is at that moment, and in_ready rises with the last conversion.
   logic        load;
   logic        convert_active;
@@ -96,6 +98,9 @@ module ndt_final
   logic [9:0]  index_magnitude;
   logic        convert_out_valid;
   logic [3:0]  convert_out_tag;
+  logic [31:0] convert_out_result;
+  logic        convert_valid;
+  logic [3:0]  convert_tag;
   logic [31:0] convert_result;
 
   assign convert_issue = load || convert_active;
@@ -156,8 +161,20 @@ module ndt_final
     .in_magnitude (convert_magnitude),
     .out_valid    (convert_out_valid),
     .out_tag      (convert_out_tag),
-    .out_result   (convert_result)
+    .out_result   (convert_out_result)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      convert_valid <= 1'b0;
+    end else begin
+      convert_valid <= convert_out_valid;
+    end
+    if (convert_out_valid) begin
+      convert_tag <= convert_out_tag;
+      convert_result <= convert_out_result;
+    end
+  end
 
   // ==========================================================================
   // Context ring
@@ -177,6 +194,7 @@ module ndt_final
   logic [TICKET_WIDTH-1:0] ctx_ticket [CONTEXTS];
   logic [29:0]             ctx_key    [CONTEXTS];
 
+  word_t                   word_early;
   word_t                   word;
   logic                    running;
   logic                    done;
@@ -184,9 +202,11 @@ module ndt_final
   logic [TICKET_WIDTH-1:0] load_ticket;
   logic [TICKET_WIDTH-1:0] emit_ticket;
 
-  // The word is fetched for the context one step before it reaches the head.
+  // The word is fetched for the context two steps before it reaches the
+  // head, so that its operands can be read one step before.
   always_ff @(posedge clk) begin
-    word <= program_word(ctx_pc[CONTEXTS-1]);
+    word_early <= program_word(ctx_pc[CONTEXTS-2]);
+    word <= word_early;
   end
 
   assign running = ctx_valid[0] && (ctx_pc[0] != 7'(LENGTH));
@@ -197,6 +217,24 @@ module ndt_final
   // ==========================================================================
   // Units
   // ==========================================================================
+
+  logic [1:0][31:0] mul_a;
+  logic [1:0][31:0] mul_b;
+  logic [1:0][31:0] add_a;
+  logic [1:0][31:0] add_b;
+  logic [31:0]      div_a_read;
+  logic [31:0]      div_b;
+
+  logic [1:0]       mul_out_valid;
+  logic [1:0][4:0]  mul_out_dest;
+  logic [1:0][31:0] mul_out_result;
+  logic [1:0]       add_out_valid;
+  logic [1:0][5:0]  add_out_tag;
+  logic [1:0][31:0] add_out_result;
+  logic [1:0]       add_out_greater;
+  logic             div_out_valid;
+  logic [5:0]       div_out_tag;
+  logic [31:0]      div_out_result;
 
   logic [1:0]       mul_valid;
   logic [1:0][4:0]  mul_dest;
@@ -210,7 +248,21 @@ module ndt_final
   logic [31:0]      div_result;
 
   logic [31:0]      div_a;
-  logic [31:0]      div_b;
+
+  // Operands are read one step before the head from the value the head is
+  // about to take, which includes a divider result landing there.
+  always_ff @(posedge clk) begin
+    mul_a[0]   <= read_operand(word_early.mul[0].a, READ_MUL_0_A, ring_next[0]);
+    mul_b[0]   <= read_operand(word_early.mul[0].b, READ_MUL_0_B, ring_next[0]);
+    mul_a[1]   <= read_operand(word_early.mul[1].a, READ_MUL_1_A, ring_next[0]);
+    mul_b[1]   <= read_operand(word_early.mul[1].b, READ_MUL_1_B, ring_next[0]);
+    add_a[0]   <= read_operand(word_early.add[0].a, READ_ADD_0_A, ring_next[0]);
+    add_b[0]   <= read_operand(word_early.add[0].b, READ_ADD_0_B, ring_next[0]);
+    add_a[1]   <= read_operand(word_early.add[1].a, READ_ADD_1_A, ring_next[0]);
+    add_b[1]   <= read_operand(word_early.add[1].b, READ_ADD_1_B, ring_next[0]);
+    div_a_read <= read_operand(word_early.div.a, READ_DIV_A, ring_next[0]);
+    div_b      <= read_operand(word_early.div.b, READ_DIV_B, ring_next[0]);
+  end
   logic [1:0]       div_op;
   logic             div_half;
   logic             div_rect;
@@ -220,11 +272,11 @@ module ndt_final
     .rst_n      (rst_n),
     .in_valid   (running && word.mul[0].enable),
     .in_tag     (word.mul[0].dest),
-    .in_a       (read_operand(word.mul[0].a, READ_MUL_0_A, ring[0])),
-    .in_b       (read_operand(word.mul[0].b, READ_MUL_0_B, ring[0])),
-    .out_valid  (mul_valid[0]),
-    .out_tag    (mul_dest[0]),
-    .out_result (mul_result[0])
+    .in_a       (mul_a[0]),
+    .in_b       (mul_b[0]),
+    .out_valid  (mul_out_valid[0]),
+    .out_tag    (mul_out_dest[0]),
+    .out_result (mul_out_result[0])
   );
 
   ndt_fp_mul #(.TAG_WIDTH(5)) u_mul1 (
@@ -232,11 +284,11 @@ module ndt_final
     .rst_n      (rst_n),
     .in_valid   (running && word.mul[1].enable),
     .in_tag     (word.mul[1].dest),
-    .in_a       (read_operand(word.mul[1].a, READ_MUL_1_A, ring[0])),
-    .in_b       (read_operand(word.mul[1].b, READ_MUL_1_B, ring[0])),
-    .out_valid  (mul_valid[1]),
-    .out_tag    (mul_dest[1]),
-    .out_result (mul_result[1])
+    .in_a       (mul_a[1]),
+    .in_b       (mul_b[1]),
+    .out_valid  (mul_out_valid[1]),
+    .out_tag    (mul_out_dest[1]),
+    .out_result (mul_out_result[1])
   );
 
   ndt_fp_add #(.TAG_WIDTH(6)) u_add0 (
@@ -245,12 +297,12 @@ module ndt_final
     .in_valid    (running && word.add[0].enable),
     .in_tag      ({word.add[0].op[2], word.add[0].dest}),
     .in_op       (word.add[0].op[1:0]),
-    .in_a        (read_operand(word.add[0].a, READ_ADD_0_A, ring[0])),
-    .in_b        (read_operand(word.add[0].b, READ_ADD_0_B, ring[0])),
-    .out_valid   (add_valid[0]),
-    .out_tag     (add_tag[0]),
-    .out_result  (add_result[0]),
-    .out_greater (add_greater[0])
+    .in_a        (add_a[0]),
+    .in_b        (add_b[0]),
+    .out_valid   (add_out_valid[0]),
+    .out_tag     (add_out_tag[0]),
+    .out_result  (add_out_result[0]),
+    .out_greater (add_out_greater[0])
   );
 
   ndt_fp_add #(.TAG_WIDTH(6)) u_add1 (
@@ -259,12 +311,12 @@ module ndt_final
     .in_valid    (running && word.add[1].enable),
     .in_tag      ({word.add[1].op[2], word.add[1].dest}),
     .in_op       (word.add[1].op[1:0]),
-    .in_a        (read_operand(word.add[1].a, READ_ADD_1_A, ring[0])),
-    .in_b        (read_operand(word.add[1].b, READ_ADD_1_B, ring[0])),
-    .out_valid   (add_valid[1]),
-    .out_tag     (add_tag[1]),
-    .out_result  (add_result[1]),
-    .out_greater (add_greater[1])
+    .in_a        (add_a[1]),
+    .in_b        (add_b[1]),
+    .out_valid   (add_out_valid[1]),
+    .out_tag     (add_out_tag[1]),
+    .out_result  (add_out_result[1]),
+    .out_greater (add_out_greater[1])
   );
 
   // The reciprocal of g takes the sign of th, and becomes +0 when the pivot
@@ -272,10 +324,9 @@ module ndt_final
   assign div_half = (word.div.op == DIV_HALF);
   assign div_rect = (word.div.op == DIV_RECT);
   assign div_op = div_rect ? DIV_DIV : word.div.op;
-  assign div_b = read_operand(word.div.b, READ_DIV_B, ring[0]);
 
   always_comb begin
-    div_a = read_operand(word.div.a, READ_DIV_A, ring[0]);
+    div_a = div_a_read;
     if (div_rect) begin
       div_a[31] = ctx_sign[0];
     end
@@ -289,10 +340,40 @@ module ndt_final
     .in_op      (div_op),
     .in_a       (div_a),
     .in_b       (div_b),
-    .out_valid  (div_valid),
-    .out_tag    (div_tag),
-    .out_result (div_result)
+    .out_valid  (div_out_valid),
+    .out_tag    (div_out_tag),
+    .out_result (div_out_result)
   );
+
+  // Result registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mul_valid <= '0;
+      add_valid <= '0;
+      div_valid <= 1'b0;
+    end else begin
+      mul_valid <= mul_out_valid;
+      add_valid <= add_out_valid;
+      div_valid <= div_out_valid;
+    end
+
+    for (int u = 0; u < 2; u++) begin
+      if (mul_out_valid[u]) begin
+        mul_dest[u] <= mul_out_dest[u];
+        mul_result[u] <= mul_out_result[u];
+      end
+      if (add_out_valid[u]) begin
+        add_tag[u] <= add_out_tag[u];
+        add_result[u] <= add_out_result[u];
+        add_greater[u] <= add_out_greater[u];
+      end
+    end
+
+    if (div_out_valid) begin
+      div_tag <= div_out_tag;
+      div_result <= div_out_result;
+    end
+  end
 
   // ==========================================================================
   // Ring update
@@ -321,8 +402,8 @@ module ndt_final
     end
 
     for (int i = 0; i < CONVERSIONS; i++) begin
-      if (convert_out_valid && convert_out_tag == 4'(i)) begin
-        ring_next[(i + CONVERT_LATENCY + 1) % CONTEXTS][LOAD_REGISTER[i]] = convert_result;
+      if (convert_valid && convert_tag == 4'(i)) begin
+        ring_next[(i + CONVERT_WRITE) % CONTEXTS][LOAD_REGISTER[i]] = convert_result;
       end
     end
   end

@@ -10,7 +10,7 @@ package ndt_final_program_pkg;
   // Sizes and codes
   // ==========================================================================
 
-  localparam int CONTEXTS  = 10;
+  localparam int CONTEXTS  = 11;
   localparam int REGISTERS = 24;
   localparam int LENGTH    = 123;
 

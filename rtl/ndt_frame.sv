@@ -22,10 +22,10 @@ module ndt_frame
   input  logic            marker_sent,
   input  logic            final_busy,
 
-  input  logic [3:0]      config_shift,
+  input  logic            shift_load,
+  input  logic [3:0]      shift_value,
   input  logic [3:0]      cause_clear,
 
-  output logic            ingress_enable,
   output logic [3:0]      frame_shift,
   output logic [7:0]      status,
   output logic [3:0]      causes,
@@ -80,8 +80,7 @@ module ndt_frame
   // Frame state
   // ==========================================================================
 
-  // Ingress stops after the last beat and resumes once partition 3 has
-  // sent its end beat
+  // The shift follows the ingress copy, which loads at the first beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_open  <= 1'b0;
@@ -100,14 +99,13 @@ module ndt_frame
         draining <= 1'b0;
       end
 
-      if (accept & ~frame_open) begin
-        frame_shift <= config_shift;
+      if (shift_load) begin
+        frame_shift <= shift_value;
       end
     end
   end
 
-  assign ingress_enable = all_ready & ~draining;
-  assign status         = {frame_shift, busy_q, draining, frame_open, all_ready};
+  assign status = {frame_shift, busy_q, draining, frame_open, all_ready};
 
   // ==========================================================================
   // Event counters

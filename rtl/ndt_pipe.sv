@@ -5,7 +5,8 @@
 
 module ndt_pipe #(
   parameter int WIDTH  = 1,
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  parameter bit FLAGS  = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,6 +27,7 @@ module ndt_pipe #(
 
     // Bit 0 is the valid or pulse bit and the only one with a reset. The
     // upper bits load only with it to keep them quiet between transfers.
+    // With FLAGS set every bit is a separate flag or count with a reset.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stage_q[i][0] <= 1'b0;
@@ -35,7 +37,15 @@ module ndt_pipe #(
     end
 
     // Payload
-    if (WIDTH > 1) begin : g_payload
+    if (WIDTH > 1 && FLAGS) begin : g_flags
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          stage_q[i][WIDTH-1:1] <= '0;
+        end else begin
+          stage_q[i][WIDTH-1:1] <= stage_in[WIDTH-1:1];
+        end
+      end
+    end else if (WIDTH > 1) begin : g_payload
       always_ff @(posedge clk) begin
         if (stage_in[0]) begin
           stage_q[i][WIDTH-1:1] <= stage_in[WIDTH-1:1];

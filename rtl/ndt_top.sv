@@ -76,11 +76,30 @@ module ndt_top
     .rst_out_n (reg_rst_n)
   );
 
+  // Core reset tree
+  // Every region takes its own registered copy of the core reset, all one
+  // cycle deep, so that the partitions and the top leave reset together.
+  logic       west_rst_n;
+  logic       east_rst_n;
+  logic       final_rst_n;
+  logic [3:0] part_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    west_rst_n  <= core_rst_n;
+    east_rst_n  <= core_rst_n;
+    final_rst_n <= core_rst_n;
+    part_rst_n  <= {4{core_rst_n}};
+  end
+
   // ==========================================================================
   // Ingress
   // ==========================================================================
 
-  logic        ingress_enable;
+  logic [3:0]  west_ready;
+  logic        west_drained;
+  logic [3:0]  config_shift;
+  logic [3:0]  west_shift;
+  logic        west_shift_loaded;
   logic [3:0]  frame_shift;
   logic [3:0]  queue_room;
   logic        beat_valid;
@@ -102,25 +121,29 @@ module ndt_top
   logic [63:0] queue_entry;
 
   ndt_axis_in u_axis_in (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .enable      (ingress_enable),
-    .pt_tdata    (pt_tdata),
-    .pt_tvalid   (pt_tvalid),
-    .pt_tlast    (pt_tlast),
-    .pt_tready   (pt_tready),
-    .room        (&queue_room),
-    .out_valid   (beat_valid),
-    .out_marker  (beat_marker),
-    .out_data    (beat_data),
-    .accept      (accept),
-    .accept_last (accept_last)
+    .clk          (clk_core),
+    .rst_n        (west_rst_n),
+    .part_ready   (west_ready),
+    .resume       (west_drained),
+    .config_shift (config_shift),
+    .frame_shift  (west_shift),
+    .shift_loaded (west_shift_loaded),
+    .pt_tdata     (pt_tdata),
+    .pt_tvalid    (pt_tvalid),
+    .pt_tlast     (pt_tlast),
+    .pt_tready    (pt_tready),
+    .room         (&queue_room),
+    .out_valid    (beat_valid),
+    .out_marker   (beat_marker),
+    .out_data     (beat_data),
+    .accept       (accept),
+    .accept_last  (accept_last)
   );
 
   ndt_quant u_quant (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
-    .shift        (frame_shift),
+    .rst_n        (west_rst_n),
+    .shift        (west_shift),
     .in_valid     (beat_valid),
     .in_marker    (beat_marker),
     .in_data      (beat_data),
@@ -136,7 +159,7 @@ module ndt_top
 
   ndt_hash u_hash (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (west_rst_n),
     .in_valid    (quant_valid),
     .in_marker   (quant_marker),
     .in_key      (quant_key),
@@ -169,7 +192,6 @@ module ndt_top
   logic [3:0]       collect_last;
   logic [3:0]       collect_credit;
 
-  logic [3:0]       part_rst_n;
   logic [3:0]       sts_ready;
   logic [3:0][2:0]  sts_full_drops;
   logic [3:0][2:0]  sts_sat_hits;
@@ -177,7 +199,7 @@ module ndt_top
   for (genvar p = 0; p < 4; p++) begin : g_link
     ndt_queue u_queue (
       .clk        (clk_core),
-      .rst_n      (core_rst_n),
+      .rst_n      (west_rst_n),
       .in_write   (queue_write[p]),
       .in_entry   (queue_entry),
       .room       (queue_room[p]),
@@ -186,26 +208,18 @@ module ndt_top
       .upd_credit (send_credit[p])
     );
 
-    // Partition reset, one register for every partition
-    ndt_pipe #(.WIDTH(1), .STAGES(1)) u_reset_pipe (
-      .clk     (clk_core),
-      .rst_n   (core_rst_n),
-      .in_bus  (core_rst_n),
-      .out_bus (part_rst_n[p])
-    );
-
     if (p % 2 == 1) begin : g_east
       // Queue links cross the channel to the east partitions
       ndt_pipe #(.WIDTH(65), .STAGES(2)) u_upd_pipe (
         .clk     (clk_core),
-        .rst_n   (core_rst_n),
+        .rst_n   (west_rst_n),
         .in_bus  ({send_data[p], send_valid[p]}),
         .out_bus ({upd_data[p], upd_valid[p]})
       );
 
       ndt_pipe #(.WIDTH(1), .STAGES(2)) u_upd_credit_pipe (
         .clk     (clk_core),
-        .rst_n   (core_rst_n),
+        .rst_n   (west_rst_n),
         .in_bus  (upd_credit[p]),
         .out_bus (send_credit[p])
       );
@@ -218,14 +232,14 @@ module ndt_top
       // Drain links cross the channel from the west partitions
       ndt_pipe #(.WIDTH(66), .STAGES(2)) u_drn_pipe (
         .clk     (clk_core),
-        .rst_n   (core_rst_n),
+        .rst_n   (east_rst_n),
         .in_bus  ({drn_last[p], drn_data[p], drn_valid[p]}),
         .out_bus ({collect_last[p], collect_data[p], collect_valid[p]})
       );
 
       ndt_pipe #(.WIDTH(1), .STAGES(2)) u_drn_credit_pipe (
         .clk     (clk_core),
-        .rst_n   (core_rst_n),
+        .rst_n   (east_rst_n),
         .in_bus  (collect_credit[p]),
         .out_bus (drn_credit[p])
       );
@@ -318,6 +332,46 @@ module ndt_top
     .scan_out       (scan_out[PART_BASE + 3*PART_SCAN_CHAINS +: PART_SCAN_CHAINS])
   );
 
+  // ==========================================================================
+  // Partition status
+  // ==========================================================================
+
+  // One register beside each partition, then one beside each strip. Drop
+  // counts are only summed and sts_ready only holds ingress back, so the
+  // delay is harmless.
+  logic [3:0][6:0] status_near;
+  logic [3:0][6:0] status_east;
+  logic [3:0]      status_ready;
+  logic [3:0][2:0] status_full_drops;
+  logic [3:0][2:0] status_sat_hits;
+
+  for (genvar p = 0; p < 4; p++) begin : g_status
+    ndt_pipe #(.WIDTH(7), .STAGES(1), .FLAGS(1'b1)) u_near_pipe (
+      .clk     (clk_core),
+      .rst_n   (part_rst_n[p]),
+      .in_bus  ({sts_sat_hits[p], sts_full_drops[p], sts_ready[p]}),
+      .out_bus (status_near[p])
+    );
+
+    ndt_pipe #(.WIDTH(7), .STAGES(1), .FLAGS(1'b1)) u_east_pipe (
+      .clk     (clk_core),
+      .rst_n   (east_rst_n),
+      .in_bus  (status_near[p]),
+      .out_bus (status_east[p])
+    );
+
+    ndt_pipe #(.WIDTH(1), .STAGES(1)) u_west_pipe (
+      .clk     (clk_core),
+      .rst_n   (west_rst_n),
+      .in_bus  (status_near[p][0]),
+      .out_bus (west_ready[p])
+    );
+
+    assign status_ready[p]      = status_east[p][0];
+    assign status_full_drops[p] = status_east[p][3:1];
+    assign status_sat_hits[p]   = status_east[p][6:4];
+  end
+
   // Top chains are stitched in the layout
   logic unused_scan_in;
 
@@ -355,7 +409,7 @@ module ndt_top
 
   ndt_collect u_collect (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (east_rst_n),
     .shift      (frame_shift),
     .drn_valid  (collect_valid),
     .drn_data   (collect_data),
@@ -381,7 +435,7 @@ module ndt_top
 
   ndt_final u_final (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (final_rst_n),
     .in_valid   (fin_valid),
     .in_ready   (fin_ready),
     .in_end     (fin_end),
@@ -406,7 +460,7 @@ module ndt_top
 
   ndt_stage u_stage (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .in_valid    (out_valid),
     .in_ready    (out_ready),
     .in_end      (out_end),
@@ -432,26 +486,52 @@ module ndt_top
   logic [31:0] sat_hits;
   logic [31:0] records;
   logic [31:0] frames;
-  logic [3:0]  config_shift;
   logic [3:0]  cause_clear;
+
+  // Ingress events and the frame shift cross to the east strip in two
+  // stages. Their counts and the status bits lag the port by two cycles.
+  logic [3:0]  east_events;
+  logic [4:0]  east_shift;
+
+  ndt_pipe #(.WIDTH(4), .STAGES(2), .FLAGS(1'b1)) u_event_pipe (
+    .clk     (clk_core),
+    .rst_n   (east_rst_n),
+    .in_bus  ({range_event, skip_event, accept_last, accept}),
+    .out_bus (east_events)
+  );
+
+  ndt_pipe #(.WIDTH(5), .STAGES(2)) u_shift_pipe (
+    .clk     (clk_core),
+    .rst_n   (east_rst_n),
+    .in_bus  ({west_shift, west_shift_loaded}),
+    .out_bus (east_shift)
+  );
+
+  // The end of a drain reopens ingress in the west strip
+  ndt_pipe #(.WIDTH(1), .STAGES(2)) u_drained_pipe (
+    .clk     (clk_core),
+    .rst_n   (west_rst_n),
+    .in_bus  (drained),
+    .out_bus (west_drained)
+  );
 
   ndt_frame u_frame (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .sts_ready      (sts_ready),
-    .sts_full_drops (sts_full_drops),
-    .sts_sat_hits   (sts_sat_hits),
-    .accept         (accept),
-    .accept_last    (accept_last),
-    .skip_event     (skip_event),
-    .range_event    (range_event),
+    .rst_n          (east_rst_n),
+    .sts_ready      (status_ready),
+    .sts_full_drops (status_full_drops),
+    .sts_sat_hits   (status_sat_hits),
+    .accept         (east_events[0]),
+    .accept_last    (east_events[1]),
+    .skip_event     (east_events[2]),
+    .range_event    (east_events[3]),
     .drained        (drained),
     .record_sent    (record_sent),
     .marker_sent    (marker_sent),
     .final_busy     (final_busy),
-    .config_shift   (config_shift),
+    .shift_load     (east_shift[0]),
+    .shift_value    (east_shift[4:1]),
     .cause_clear    (cause_clear),
-    .ingress_enable (ingress_enable),
     .frame_shift    (frame_shift),
     .status         (status),
     .causes         (causes),

@@ -13,8 +13,10 @@ import sys
 # ==============================================================================
 
 UNITS           = {"mul": 2, "add": 2, "div": 1}
-CONTEXTS        = 10
-CONVERT_LATENCY = 2
+# A result passes one register after its unit, so the ring holds the
+# divider's latency plus two contexts and a conversion lands one step later.
+CONTEXTS        = 11
+CONVERT_LATENCY = 3
 REGISTER_LIMIT  = 28
 CONSTANTS       = {"ZERO": 28, "ONE": 29, "PCT": 30, "FLOOR": 31}
 ADD_OPS         = {"add": 0, "sub": 1, "absadd": 2, "max": 3, "maxf": 7}
@@ -168,7 +170,7 @@ def heights(ops):
 
 
 def schedule(ops, priority, window=None, target=None):
-    # Converted value i is written at ring position i + 3 while the new
+    # Converted value i is written at ring position i + 4 while the new
     # context passes it. A value that lands beyond the head counts as written
     # in round 0.
     for node in ops:

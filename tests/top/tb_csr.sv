@@ -43,7 +43,9 @@ module tb_csr;
   logic            marker_sent;
   logic            final_busy;
 
-  logic            ingress_enable;
+  logic            shift_load;
+  logic [3:0]      shift_value;
+  logic            west_open;
   logic [3:0]      frame_shift;
   logic [7:0]      status;
   logic [3:0]      causes;
@@ -89,6 +91,25 @@ module tb_csr;
     .rst_n (core_rst_n),
     .*
   );
+
+  // Ingress copy of the frame shift, loaded at the first beat
+  always @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      west_open   <= 1'b0;
+      shift_load  <= 1'b0;
+      shift_value <= 4'd10;
+    end else begin
+      shift_load <= accept & ~west_open;
+      if (accept & ~west_open) begin
+        shift_value <= config_shift;
+      end
+      if (accept_last) begin
+        west_open <= 1'b0;
+      end else if (accept) begin
+        west_open <= 1'b1;
+      end
+    end
+  end
 
   // ==========================================================================
   // Bus tasks
@@ -365,10 +386,6 @@ module tb_csr;
     repeat (2) @(negedge clk_core);
     expect_read(STATUS, 32'h0000_007D, "STATUS draining");
     bus_write(CONFIG, 32'h0000_0003, 4'b0001, OKAY);
-    if (ingress_enable) begin
-      $display("FAIL ingress enabled while draining");
-      errors++;
-    end
     pulse(drained, 1);
     final_busy = 1'b0;
     pulse(accept, 1);
