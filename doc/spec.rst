@@ -581,6 +581,24 @@ below the sign-off capacity of about 110,000 cells per level. The size ceilings 
 sign-off limits are twice each estimate and are not targets. The first synthesis records
 each level's cell count and the chosen bank count in the run table.
 
+The first synthesis set the count at 4. The following table gives the synthesized and
+placed figures of that count (runs R02, R03 and R04 of the run table).
+
+==============  ====================  ===========  =============  ===============
+Level           Synthesized cells     Flops        Placed cells   Estimate
+==============  ====================  ===========  =============  ===============
+``ndt_part``    53,603                17,432       105,980        62,000
+``ndt_top``     54,568                16,492       122,976        35,000
+==============  ====================  ===========  =============  ===============
+
+The partition's synthesized count lies 14% under its estimate. Three banks would take it to
+about 42,000 (scaling the banks' share of the flops), further from the estimate, so 4 is the
+nearest count, and it is the count at which section 9 derives the rate. The top lies 56% over
+its estimate, because the finalize unit alone takes about 32,300 cells to meet the initiation
+interval of section 7 with correctly rounded division and square root. Placement nearly
+doubles both counts, mostly with buffers that hold every net to the 60 ps transition limit at
+SS. Both synthesized counts stay well under the sign-off capacity.
+
 The bank tile of section 12.1 is laid out for four banks. At three banks the outline is
 about 150 um high, below the 168 um tile, and five tiles need 294 um against an outline of
 about 270 um (DR-12 of the design review). If the first synthesis sets another count, the
