@@ -25,3 +25,7 @@ REPAIR_DESIGN_ARGS = -case_ports
 # Register copies would break the pairing of registers in the equivalence
 # proof, so setup repair makes none.
 REPAIR_TIMING_ARGS = -copy_registers off
+
+# Hook that holds the clock nets above the leaves to their layers, sourced by
+# the routing stages with $clock_layer_range and $upper_clock_nets set.
+CLOCK_LAYERS_HOOK = $(CURDIR)/tools/clock_layers.tcl
