@@ -238,6 +238,7 @@ FINAL_DEF  := $(FINAL_DIR)/$(TOP).def
 FINAL_GDS  := $(FINAL_DIR)/$(TOP).gds
 GDS_FILES  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE      ?= python3
 # The SRAM and register-file macros ship without a layout.
 GDS_ALLOW_EMPTY := fake.*
 
@@ -315,9 +316,9 @@ test-clock-layers: | $(FINAL_DEF)
 # Routed report
 # ----------------------------------------------------------------------------
 
-# The fast corner is timed in a session of its own, as sign-off does, and
-# its figures join the slow session's report.
-# $(call corner_report,corner): one session of the routed report
+# $(call corner_report,corner): one session of the routed report. The fast
+# corner is timed in a session of its own, as sign-off does, and its figures
+# join the slow session's report.
 define corner_report
 	REPORT_CORNER=$(1) SDC_MODE=$(REPORT_SDC_MODE) AUTO_VIEW=$(realpath $(AUTO_VIEW)) \
 	  $(LAYOUT) flow/route_report.tcl > $(LOGS)/route_report_$(1).log 2>&1 \

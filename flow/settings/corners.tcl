@@ -16,6 +16,10 @@ foreach vt {L R SL} {
 set extraction_rules  $::env(PLATFORM_DIR)/rcx_patterns.rules
 set static_test_ports {test_mode scan_en}
 
+# Extraction after routing read up to 2 ps over the 40 ps clock slew limit
+# at the root and below clock gates, so the flow's own sessions aim lower.
+set clock_slew_target 36.0
+
 # ----------------------------------------------------------------------------
 # Loading
 # ----------------------------------------------------------------------------
@@ -63,6 +67,7 @@ proc read_constraints {} {
   }
   if {$::env(SDC_MODE) eq "flow"} {
     set_false_path -setup -from [get_ports $::static_test_ports]
+    set_max_transition -clock_path $::clock_slew_target [all_clocks]
   }
 }
 
@@ -152,4 +157,17 @@ proc read_figures {file} {
   }
   close $channel
   return $figures
+}
+
+# Markers in a router report, one "violation type" line each. A report
+# with text but no marker has a form that this does not know.
+proc count_markers {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set count [regexp -all -line {^\s*violation type} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "no markers read from $file, which is not empty"
+  }
+  return $count
 }
