@@ -3,9 +3,9 @@
 .. Partition long paths found at placement
 .. ===========================================================================
 
-=======================================
+==========================================
 R02 and R03 Partition paths at placement
-=======================================
+==========================================
 
 R02 placed the partition of commit 1dec5c1 with 20 scan chains (``make
 place-report LEVEL=ndt_part THREADS=4``). Setup at SS in the func mode closed

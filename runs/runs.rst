@@ -13,7 +13,8 @@ Germander-NDT runs
 The following table lists every run that reached a layout stage or a sign-off
 verdict. Timing is setup at the SS corner in the func mode with the aging
 derate, OCV and uncertainty in, from the placed report of ``make place-report``.
-Hold is not repaired before the clock tree and is not entered until then.
+Hold is not repaired before the clock tree and is not entered until then; after
+routing it is the worst of SS and FF, each corner timed in its own session.
 Overflow counts the global-route congestion markers of the placed report.
 Area is the placed standard-cell area without taps and macros.
 
@@ -64,3 +65,25 @@ Area is the placed standard-cell area without taps and macros.
      - not routed
      - 14,163.5
      - ``r02_part_paths.rst``
+   * - R04
+     - 01f1269
+     - ndt_top
+     - placed (first top placement)
+     - -2,379
+     - -1,601,641
+     - not run
+     - 20,000 (capped count)
+     - not routed
+     - 16,196.4
+     - ``r04_top_first_place.rst``
+   * - R05
+     - 2d46ff6
+     - ndt_part
+     - routed, filled, GDS
+     - +18.0
+     - 0.0
+     - +9.8 (FF), +23.6 (SS)
+     - 0
+     - 0
+     - 15,084.7
+     - ``r05_part_routed.rst``
