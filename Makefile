@@ -5,7 +5,9 @@
 
 LEVEL        ?= ndt_part
 THREADS      ?= 4
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME
 
 BUILD      := build
 LEVEL_DIR  := $(BUILD)/$(LEVEL)

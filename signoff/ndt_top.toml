@@ -98,3 +98,13 @@ model = ["sim/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------------
+# Inserted test logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement, and inferred clock gates take test_mode as their test enable there; the functional mode holds scan_en and test_mode low"
