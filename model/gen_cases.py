@@ -352,6 +352,68 @@ def case_dr1_alloc(root, num_banks):
                {"RECORDS": 25, "FULL_DROPS": 7})
 
 
+def case_dr1_window(root, num_banks):
+    shift = 6
+    rng = random.Random(105)
+    table = KeyTable(num_banks)
+    banks = [(partition, bank) for partition in range(model.PARTITIONS) for bank in range(num_banks)]
+    settle = []
+    bursts = []
+
+    def points(indices, count):
+        return repeat_points(indices, spread_offsets(rng, shift, count), shift)
+
+    def new_key(partition, bank, slot):
+        return table.take((partition, bank, slot % model.BINS))
+
+    for n, (partition, bank) in enumerate(banks):
+        home = (16 * n + 3 * partition) % model.BINS
+
+        # Window home..home+3 filled, each key at its own home slot
+        owners = [new_key(partition, bank, home + k) for k in range(4)]
+        for indices in owners:
+            settle += points(indices, 6)
+
+        # Keys whose windows start 4 to 7 slots either side, the upper three settled
+        far = [new_key(partition, bank, home + k) for k in (4, 5, 7, -4, -5, -7)]
+        for indices in far[:3]:
+            settle += points(indices, 3)
+
+        # Points of another partition that only take up stream cycles
+        spacers = [new_key((partition + 2) % model.PARTITIONS, bank, home + 64 + k) for k in range(3)]
+        for indices in spacers:
+            settle += points(indices, 2)
+
+        # Dropped point, then a point of the key that owns its last probe slot, with zero to
+        # three spacers between the two
+        burst = []
+        for gap in range(4):
+            burst += points(new_key(partition, bank, home), 1)
+            for indices in spacers[:gap]:
+                burst += points(indices, 1)
+            burst += points(owners[3], 1)
+
+        # Dropped points followed by keys that probe into their slots
+        burst += points(new_key(partition, bank, home), 1)
+        burst += points(owners[2], 1)
+        burst += points(new_key(partition, bank, home + 2), 1)
+        burst += points(new_key(partition, bank, home), 1)
+        burst += points(owners[1], 1)
+
+        # Long probe chains with far windows close behind
+        chain = new_key(partition, bank, home)
+        for indices in [chain] + far + [chain]:
+            burst += points(indices, 1)
+        for indices in far[::-1]:
+            burst += points(indices, 5)
+        burst += points(chain, 3)
+        bursts.append(burst)
+
+    rng.shuffle(settle)
+    write_case(root, "dr1_window", [(shift, settle + [beat for burst in bursts for beat in burst])],
+               num_banks, {"FULL_DROPS": 12 * len(banks), "RECORDS": 10 * len(banks)})
+
+
 def case_dr2_clear(root, num_banks):
     shift = 5
     rng = random.Random(202)
@@ -572,6 +634,7 @@ def case_multi_frame(root, num_banks):
 CASES = {
     "workload": case_workload,
     "dr1_alloc": case_dr1_alloc,
+    "dr1_window": case_dr1_window,
     "dr2_clear": case_dr2_clear,
     "dr3_range": case_dr3_range,
     "dr4_spread": case_dr4_spread,

@@ -144,6 +144,7 @@ module ndt_tb;
   int unsigned     rec_seen;
   int              rec_beat_pos;
   bit              rec_stall_mode;
+  bit              rec_manual;
   bit              rec_hold_pending;
   logic [128:0]    rec_hold_value;
   longint unsigned rec_first_start [8];
@@ -857,7 +858,7 @@ module ndt_tb;
           wait_core(10 + int'($urandom % 50));
         end
         rec_tready = ($urandom % 8) < 5;
-      end else begin
+      end else if (!rec_manual) begin
         rec_tready = 1'b1;
       end
     end
@@ -1015,6 +1016,7 @@ module ndt_tb;
     rec_seen           = 0;
     rec_beat_pos       = 0;
     rec_stall_mode     = 0;
+    rec_manual         = 0;
     rec_hold_pending   = 0;
     rec_hold_value     = '0;
     rec_frame_index    = 8;
@@ -1209,11 +1211,31 @@ module ndt_tb;
     play(-1);
     rec_stall_mode = 0;
 
-    // Single-bank burst against the queue back-pressure
-    build_bank_burst(3, BANKS - 1, 7);
-    play(0);
-    check(pt_stall_cycles > 0, "pt_tready never held back the single-bank burst");
-    $display("bank burst held back for %0d cycles", pt_stall_cycles);
+    // Single-bank bursts against the queue back-pressure
+    for (int part = 2; part < 4; part++) begin
+      build_bank_burst(part, (part == 3) ? BANKS - 1 : 0, 7);
+      play(0);
+      check(pt_stall_cycles > 0, $sformatf("pt_tready never held back the burst into partition %0d", part));
+      $display("bank burst into partition %0d held back for %0d cycles", part, pt_stall_cycles);
+    end
+
+    // Receiver held until the staging is full, then opened for one packet at a time. Each opening
+    // lets one held finalize result in, at a different cycle after the stall began.
+    rec_manual = 1;
+    rec_tready = 1'b0;
+    gap_mode   = 0;
+    play_begin(0);
+    drive_case();
+    wait_core(12_000);
+    check(rec_seen == 0, "records sent with rec_tready low");
+    for (int n = 0; n < 12; n++) begin
+      rec_tready = 1'b1;
+      wait_core(3);
+      rec_tready = 1'b0;
+      wait_core(20 + 7 * n);
+    end
+    rec_manual = 0;
+    play_end();
   endtask
 
   // ==========================================================================
@@ -1269,6 +1291,61 @@ module ndt_tb;
     expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'(cfg_error) << IRQ_CFG_ERR, "IRQ_STATUS in core reset");
     expect_reg(REG_CONFIG, 32'hFFFF_FFFF, config_value, "CONFIG kept through a core reset");
     expect_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFF, enable_value, "IRQ_ENABLE kept through a core reset");
+  endtask
+
+  // A frame without drops sets FRAME_DONE and no other cause. Once it is cleared, irq must stay low
+  // with every cause enabled.
+  task automatic quiet_causes();
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h1 << IRQ_FRAME_DONE, "IRQ_STATUS after a frame without drops");
+    write_reg(REG_IRQ_STATUS, 32'h1 << IRQ_FRAME_DONE);
+    write_reg(REG_IRQ_ENABLE, 32'h1F);
+    for (int n = 0; n < 40; n++) begin
+      wait_reg_edge();
+      check(irq === 1'b0, "irq high with no cause set");
+    end
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS with every cause enabled and none set");
+    write_reg(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Reset pin pulsed for two core cycles in test mode, where it bypasses the synchronizer. The
+  // register bus stays idle throughout, because test mode also opens the register clock gate.
+  task automatic pulse_core_reset_in_test_mode();
+    logic [31:0] data;
+    int          ready_high;
+    wait_core(20);
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    wait_core(4);
+    check(pt_tready === 1'b1, "pt_tready low before the test mode reset");
+
+    rst_core_n        = 1'b0;
+    core_reset_active = 1;
+    rec_window        = 0;
+    rec_beat_pos      = 0;
+    rec_since_marker  = 0;
+    rec_frame_index   = 8;
+    pt_frame_index    = 8;
+    wait_core(2);
+    rst_core_n         = 1'b1;
+    core_release_cycle = cycle;
+    core_reset_active  = 0;
+
+    // Ingress closed for the whole clear
+    ready_high = 0;
+    for (int n = 0; n < CLEAR - 40; n++) begin
+      if (pt_tready !== 1'b0) ready_high++;
+      if (n == 10) test_mode = 1'b0;
+      @(negedge clk_core);
+    end
+    check(ready_high == 0, $sformatf("pt_tready high in %0d cycles of the clear after a test mode reset",
+                                     ready_high));
+    expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'(SHIFT_RESET << 4), "STATUS after a test mode reset");
+    for (int index = 0; index < COUNTERS; index++) begin
+      read_reg(counter_offset(index), data);
+      check_value($sformatf("%s after a test mode reset", counter_name(index)), data, 32'h0);
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h0000_000F, 32'h0, "core causes after a test mode reset");
+    wait_ready();
   endtask
 
   // Point offered and register read in the first cycle after the release, then the case from scratch
@@ -1406,6 +1483,13 @@ module ndt_tb;
     check(data[STATUS_DRAINING] || data[STATUS_BUSY], "STATUS shows neither draining nor busy with records pending");
     hold_core_reset(frame_shift(0), 32'h1F, 1);
     replay_after_core_reset();
+
+    // Test mode reset, then the case from scratch
+    pulse_core_reset_in_test_mode();
+    gap_mode = 0;
+    play_begin(1);
+    drive_case();
+    play_end();
   endtask
 
   task automatic run_reset_reg();
@@ -1471,7 +1555,10 @@ module ndt_tb;
 
   task automatic run_dr2();
     load_case("dr2_clear");
+    check(meta[META_COUNTERS + 2] == 0 && meta[META_COUNTERS + 3] == 0 && meta[META_COUNTERS + 4] == 0,
+          "dr2_clear must have no drops and no saturated bins");
     play(0);
+    quiet_causes();
     gap_mode = -1;
     play_begin(0);
     fork
@@ -1493,6 +1580,10 @@ module ndt_tb;
     play(0);
     play(1);
     play(2);
+
+    // Full windows met back to back
+    load_case("dr1_window");
+    play(0);
   endtask
 
   task automatic run_dr3();
