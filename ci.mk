@@ -7,6 +7,7 @@
 
 CI_DIR     := $(BUILD)/ci
 CI_THREADS := 4
+comma      := ,
 
 # $(call signoff_check,config,options,out): one sign-off run whose last line
 # must not be a failure
@@ -25,7 +26,7 @@ ci: ci-function ci-tests ci-layout ci-early
 
 # The partition's bench is the top's, so one run covers both levels.
 ci-function:
-	$(call signoff_check,signoff/ndt_top.toml,--only lock,design,bench,mutants,$(CI_DIR)/function)
+	$(call signoff_check,signoff/ndt_top.toml,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI_DIR)/function)
 
 # ----------------------------------------------------------------------------
 # Own tests
