@@ -166,10 +166,16 @@ set_output_delay {*}$reg_side -min 0.0   $csr_outputs
 # Scan and test controls (north)
 # ------------------------------------------------------------------------------
 
-# Budgets are 40% of the core clock period in every mode, which is 2000 ps at
-# the shift period. In the functional mode scan_out still carries the last
-# flop of each chain.
-set scan_budget [expr {0.4 * $core_period}]
+# Budgets are 40% of the shift period in shift mode (2000 ps). In the
+# functional mode the SoC holds scan_in static and does not sample scan_out,
+# which still carries the last flop of each chain, so the ports are timed with
+# no outside delay there. They stay constrained without an exception, and the
+# partition chains' ports may cross half the die in one core cycle.
+if {$mode eq "func"} {
+    set scan_budget 0.0
+} else {
+    set scan_budget [expr {0.4 * $core_period}]
+}
 
 # The flow gives scan_en, test_mode and the resets no outside delay and times
 # them from clk_reg, whose edges fall on every second core edge. They switch
@@ -181,6 +187,31 @@ if {$mode eq "flow"} {
 } else {
     set control_budget $scan_budget
     set control_side   $core_side
+}
+
+# Scan data moves only in shift mode, at 5000 ps, and the flow mode has the
+# functional period. The flow therefore gives the scan ports the shift budget
+# of 2000 ps and five core cycles (4347.8 ps) for setup, which leaves less
+# than shift mode does, and keeps their hold check at the launching edge.
+# Placement and repair then do not chase scan wires across the die at the
+# core period, while shift paths between flops keep their hold repair.
+if {$mode eq "flow"} {
+    set scan_budget [expr {0.4 * 5000.0}]
+    set shift_cycles 5
+    set_multicycle_path -setup $shift_cycles -from [get_ports scan_in*]
+    set_multicycle_path -hold  [expr {$shift_cycles - 1}] -from [get_ports scan_in*]
+    set_multicycle_path -setup $shift_cycles -to [get_ports scan_out*]
+    set_multicycle_path -hold  [expr {$shift_cycles - 1}] -to [get_ports scan_out*]
+}
+
+# scan_en and test_mode only switch between modes or shift cycles, which the
+# shift mode times at its own period, and the functional mode holds them
+# constant. The resets reach flop data pins from their ports only through the
+# synchronizer bypass, which needs test_mode high. The flow therefore checks
+# only the hold of these paths, so that repair does not spend itself on
+# setup into every scan flop and reset register.
+if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports {scan_en test_mode rst_core_n rst_reg_n}]
 }
 
 set_input_delay  {*}$core_side    -max $scan_budget    [get_ports scan_in*]

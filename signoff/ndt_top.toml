@@ -32,11 +32,13 @@ sdc  = ["constraints/ndt_top.sdc"]
 name     = ["clk_reg_en"]
 input_ns = [0.0, 0.300]
 
+# The SoC holds scan_in static and leaves scan_out unread in the functional
+# mode, so the scan ports have no outside delay there
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.3478]
-output_ns = [0.0, 0.3478]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name      = ["pt_*"]

@@ -7,11 +7,30 @@
 # Scan
 # ----------------------------------------------------------------------------
 
-# The top stitches its own chains onto scan_in[0] to scan_in[15]. The
-# partitions' chains are wired through in the RTL.
-set scan_chain_count   16
+# The top's own chains take the scan_in bits that no partition instance is
+# wired to, which the synthesized netlist lists at each instance. They must
+# be the lowest bits, since the stitch counts its ports from scan_in[0].
+set netlist_file [open $::env(NETLIST)]
+set netlist_text [read $netlist_file]
+close $netlist_file
+if {![regexp {input\s+\[(\d+):0\]\s+scan_in\s*;} $netlist_text -> scan_msb]} {
+  error "no scan_in port in $::env(NETLIST)"
+}
+set partition_scan_bits {}
+foreach connection [regexp -all -inline {\.scan_in\(\{[^\}]*\}\)} $netlist_text] {
+  foreach bit [regexp -all -inline {scan_in\[\d+\]} $connection] {
+    lappend partition_scan_bits [string range $bit 8 end-1]
+  }
+}
+set partition_scan_bits [lsort -integer -unique $partition_scan_bits]
+unset netlist_text
+
+set scan_chain_count   [expr {$scan_msb + 1 - [llength $partition_scan_bits]}]
 set scan_chain_limit   1000
 set scan_exclude       {}
+if {$scan_chain_count < 1 || [lindex $partition_scan_bits 0] != $scan_chain_count} {
+  error "scan_in bits 0 to [expr {$scan_chain_count - 1}] are not all free of the partitions"
+}
 
 # ----------------------------------------------------------------------------
 # Placement

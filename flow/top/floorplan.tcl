@@ -126,6 +126,7 @@ proc side_of {name} {
 set cell_area 0.0
 array set flops {west 0 east 0 other 0}
 array set macro_room {west 0.0 east 0.0 other 0.0}
+array set macro_column {west 0.0 east 0.0 other 0.0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set width  [ord::dbu_to_microns [$master getWidth]]
@@ -135,6 +136,7 @@ foreach inst [$block getInsts] {
     if {$name ne "ndt_part"} {
       set side [expr {$name in $west_macros ? "west" : "east"}]
       set macro_room($side) [expr {$macro_room($side) + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+      set macro_column($side) [expr {max($macro_column($side), $width + 2 * $macro_halo)}]
     }
     continue
   }
@@ -155,6 +157,15 @@ foreach side {west east} {
   set share($side) [expr {$flop_total > 0 ? double($flops($side)) / $flop_total : 0.0}]
   set logic($side) [expr {$cell_area * $share($side)}]
   set needed($side) [expr {($logic($side) / $strip_density + $macro_room($side)) / $core_height}]
+}
+
+# The east units are given a square block beside the staging column rather
+# than a thin column over the core height, because the finalize unit's wide
+# datapath must cross it within one cycle.
+set east_block [expr {sqrt($logic(east) / $east_density)}]
+set needed(east) [expr {max($needed(east), $east_block + $macro_column(east))}]
+
+foreach side {west east} {
   set strip($side) [expr {max([set ${side}_strip], $needed($side))}]
 }
 
@@ -299,6 +310,7 @@ foreach side {west east} {
   puts $report [format "%-28s %10.1f" "$side macro room um2" $macro_room($side)]
   puts $report [format "%-28s %10.1f (needed %.1f)" "$side strip um" $strip($side) $needed($side)]
 }
+puts $report [format "%-28s %10.1f" "east block side um" $east_block]
 puts $report [format "%-28s %10.3f x %.3f" "partition um" $part_width $part_height]
 puts $report [format "%-28s %10.3f x %.3f" "core um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts $report [format "%-28s %10.3f x %.3f" "die um" $die_x1 $die_y1]

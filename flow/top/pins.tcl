@@ -74,13 +74,13 @@ set window_y1 [expr {$centre_y + $pin_window / 2.0}]
 set west_x1   [expr {$array_x0 - $macro_halo}]
 set east_x0   [expr {$array_x1 + $macro_halo}]
 
-# Scan ports whose nets reach a partition carry its chains, and they enter
-# beside the clock at the head of the vertical channel, which leads to the
-# partitions' inner edges. The top's own chains start above the west strip
-# and end above the east strip.
-set partition_scan {}
-set top_scan_in {}
-set top_scan_out {}
+# Scan ports whose nets reach a partition carry its chains. Each of them
+# enters or leaves at the head of the vertical channel, and its wire runs
+# along the horizontal channel and up the vertical one, where repair can place
+# buffers. No row lies over a partition, and 190 um of M7 alone exceeds the
+# 60 ps slew limit.
+set partition_ports {}
+set own_indices {}
 foreach port [get_ports {scan_in* scan_out*}] {
   set name [get_name $port]
   set reaches 0
@@ -90,15 +90,55 @@ foreach port [get_ports {scan_in* scan_out*}] {
     }
   }
   if {$reaches} {
-    lappend partition_scan $name
-  } elseif {[string match scan_in* $name]} {
-    lappend top_scan_in $name
-  } else {
-    lappend top_scan_out $name
+    lappend partition_ports $name
+  } elseif {[regexp {^scan_in\[(\d+)\]$} $name -> index]} {
+    lappend own_indices $index
   }
 }
+set own_indices [lsort -integer $own_indices]
 set head_x0 [expr {$centre_x - 1.5 * $pin_window}]
 set head_x1 [expr {$centre_x + 1.5 * $pin_window}]
+
+# The stitch gives chain k, in bands from west to east, to scan_in[k] and
+# scan_out[k], in chains of equal length. Each port therefore goes above the
+# strip that holds the first or last flop of its chain, counted from the
+# flops of the west units, and a chain that runs from one strip to the other
+# enters in the west and leaves in the east.
+set west_flops 0
+set all_flops 0
+foreach inst [$block getInsts] {
+  if {![string match $scan_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr all_flops
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $west_units {
+    if {[string match $pattern $name]} {
+      incr west_flops
+      break
+    }
+  }
+}
+set chain_length [expr {int(ceil(double($all_flops) / max(1, [llength $own_indices])))}]
+set strip_ports [dict create west {} east {}]
+foreach index $own_indices {
+  set chain [lsearch $own_indices $index]
+  set head [expr {$chain * $chain_length < $west_flops ? "west" : "east"}]
+  set tail [expr {($chain + 1) * $chain_length <= $west_flops ? "west" : "east"}]
+  dict lappend strip_ports $head "scan_in\[$index\]"
+  dict lappend strip_ports $tail "scan_out\[$index\]"
+}
+
+set own_pin_layer [lindex $pin_layer_v 0]
+foreach {side x0 x1} [list west $core_x0 $west_x1 east $east_x0 $core_x1] {
+  set names [dict get $strip_ports $side]
+  set step [expr {($x1 - $x0) / max(1, [llength $names])}]
+  set x [expr {$x0 + $step / 2.0}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $own_pin_layer -location [list $x $die_y1] -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+}
 
 # The register block sits at the south end of the east strip, so its reset
 # and clock enable enter above that strip rather than at the array centre.
@@ -108,12 +148,10 @@ set pin_groups [list \
   register  bottom:$east_x0-$core_x1         {csr_* irq} \
   core      top:$channel_x0-$channel_x1      {rst_core_n scan_en test_mode} \
   control   top:$east_x0-$core_x1            {clk_reg_en rst_reg_n} \
-  partition top:$head_x0-$head_x1            $partition_scan \
-  scan_in   top:$core_x0-$west_x1            $top_scan_in \
-  scan_out  top:$east_x0-$core_x1            $top_scan_out \
+  partition top:$head_x0-$head_x1            $partition_ports \
 ]
 
-set placed {clk_core}
+set placed [concat clk_core [dict get $strip_ports west] [dict get $strip_ports east]]
 foreach {group region patterns} $pin_groups {
   set names {}
   foreach pattern $patterns {
@@ -251,6 +289,54 @@ foreach key [lsort [array names stages]] {
   }
 }
 
+# The control links between the strips cross the channel in two stages as
+# well, with windows at a third and two thirds of the way.
+foreach {pipe from to} $strip_links {
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp "^${pipe}\\.stage_q\\\[(\\d+)\\\]" $name -> stage]} {
+      lappend link_stages($pipe,$stage) $inst
+      set count [expr {max($count, $stage + 1)}]
+    }
+  }
+  if {$count == 0} {
+    error "no stage of $pipe found"
+  }
+  set from_x [expr {$from eq "west" ? $array_x0 : $array_x1}]
+  set to_x   [expr {$to eq "west" ? $array_x0 : $array_x1}]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set x [expr {$from_x + ($stage + 1.0) / ($count + 1) * ($to_x - $from_x)}]
+    foreach inst $link_stages($pipe,$stage) {
+      lappend windows [list [expr {$x - $pipe_window / 4.0}] [expr {$x + $pipe_window / 4.0}] $inst]
+    }
+  }
+}
+
+# The first stage of each status link stands beside the partition's sts_
+# pins, and the stage after it joins the collector at the east mouth, where
+# its reset comes from. Left free, the placer puts both halfway along the
+# link.
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_status\[(\d+)\]\.u_near_pipe\.stage_q} $name -> index]} {
+    lappend near_stages($index) $inst
+  }
+}
+foreach index [lsort [array names near_stages]] {
+  set pin_x {}
+  foreach iterm [[$block findInst u_part$index] getITerms] {
+    if {[string match sts_* [[$iterm getMTerm] getName]]} {
+      set pin_box [$iterm getBBox]
+      lappend pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+  foreach inst $near_stages($index) {
+    lappend windows [list [expr {$x - $pipe_window / 4.0}] [expr {$x + $pipe_window / 4.0}] $inst]
+  }
+}
+
 # Windows that overlap become one region, since regions must not overlap.
 set merged {}
 foreach window [lsort -real -index 0 $windows] {
@@ -262,9 +348,89 @@ foreach window [lsort -real -index 0 $windows] {
     lappend merged [list $x0 $x1 [list $inst]]
   }
 }
+# A stage loads its payload under its valid bit, through an enable gate in
+# front of each flop or a clock gate for the whole stage, and the flops give
+# QN only, so an inverter follows some of them. These private cells join the
+# window of their flops, since a region keeps every other cell out and they
+# would otherwise be placed far from the link.
+proc private_peer {net member_names} {
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+    return {}
+  }
+  set peers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [string match $::scan_pattern $master] || \
+        [dict exists $member_names [$inst getName]] || [dict exists $::claimed [$inst getName]]} {
+      continue
+    }
+    lappend peers $inst
+  }
+  return $peers
+}
+
+proc single_input {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
+proc stage_helpers {flops} {
+  set member_names [dict create]
+  foreach flop $flops {
+    dict set member_names [$flop getName] 1
+  }
+  set helpers {}
+  foreach flop $flops {
+    foreach driver [private_peer [[$flop findITerm D] getNet] $member_names] {
+      lappend helpers $driver
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          foreach inverter [private_peer [$iterm getNet] $member_names] {
+            if {[single_input $inverter]} {
+              lappend helpers $inverter
+            }
+          }
+        }
+      }
+    }
+    foreach inverter [private_peer [[$flop findITerm QN] getNet] $member_names] {
+      if {[single_input $inverter]} {
+        lappend helpers $inverter
+      }
+    }
+    set clock_net [[$flop findITerm CLK] getNet]
+    set gate {}
+    set private 1
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      } elseif {![dict exists $member_names [[$iterm getInst] getName]]} {
+        set private 0
+      }
+    }
+    if {$private && $gate ne "" && [string match $::gate_pattern [[$gate getMaster] getName]]} {
+      lappend helpers $gate
+    }
+  }
+  set helpers [lsort -unique $helpers]
+  foreach helper $helpers {
+    dict set ::claimed [$helper getName] 1
+  }
+  return $helpers
+}
+
+set claimed [dict create]
+
 set window_index 0
 foreach window $merged {
   lassign $window x0 x1 members
+  set members [concat $members [stage_helpers $members]]
   set name "channel_pipe_$window_index"
   make_region $name $members $x0 [lindex $channel_box 1] $x1 [lindex $channel_box 3]
   lappend region_log [format "%-34s %6d  %.3f %.3f %.3f %.3f" $name [llength $members] \
@@ -279,8 +445,56 @@ set core_y1 [ord::dbu_to_microns [$core yMax]]
 create_blockage -region [list $channel_x0 $core_y0 $channel_x1 $channel_y0] -soft
 create_blockage -region [list $channel_x0 $channel_y1 $channel_x1 $core_y1] -soft
 
+# The horizontal channel is kept for the pipeline windows and the wires. The
+# placer otherwise spreads the crowded east block west along it, and the
+# finalize divider then fills the channel mouth that the drain links need.
+set gap_x0 $array_x0
+foreach window $merged {
+  lassign $window x0 x1
+  if {$x0 > $gap_x0} {
+    create_blockage -region [list $gap_x0 [lindex $channel_box 1] $x0 [lindex $channel_box 3]] -soft
+  }
+  set gap_x0 [expr {max($gap_x0, $x1)}]
+}
+if {$gap_x0 < $array_x1} {
+  create_blockage -region [list $gap_x0 [lindex $channel_box 1] $array_x1 [lindex $channel_box 3]] -soft
+}
+
+# ----------------------------------------------------------------------------
+# Test enables and ties
+# ----------------------------------------------------------------------------
+
+# scan_en and test_mode reach every scan flop and clock gate. Left joined,
+# the timing-driven placer buffers them in its first steps and then pulls
+# flops from all units towards those buffers, into the channels. Their SE
+# pins are therefore left open through global placement and joined again
+# before repair in place.tcl.
+set opened 0
+foreach net_name {scan_en test_mode} {
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SE" && \
+        ([string match $scan_pattern $master] || [string match $gate_pattern $master])} {
+      $iterm disconnect
+      incr opened
+    }
+  }
+}
+
+# Synthesis leaves one tie cell for hundreds of constant inputs, which pull
+# their flops together in the same way. Each load gets a tie of its own, and
+# the new ties are left for global placement, since they are first put on
+# their loads' pins, some of them on SRAMs.
+repair_tie_fanout
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 set report [open $build_dir/reports/pins.rpt w]
 puts $report [format "%-28s %10d" "ports" [llength $placed]]
+puts $report [format "%-28s %10d" "test enables left open" $opened]
 puts $report ""
 puts $report [join $region_log "\n"]
 close $report

@@ -20,12 +20,62 @@ set_dont_use $::env(DONT_USE_CELLS)
 # with them in view.
 global_placement -timing_driven -routability_driven -density $place_density -incremental
 
+# The soft blockages on the channels only keep global placement from
+# spilling the strips into them. The buffers that global placement put on
+# the channel links were legalized outside the blocked channel, far off the
+# wires' paths, so they are all removed with the blockages and repair buffers
+# every net again with the channels open.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+remove_buffers
+
+# ----------------------------------------------------------------------------
+# Test enables
+# ----------------------------------------------------------------------------
+
+# The SE pins left open for global placement are joined again, scan flops
+# to scan_en and clock gates to test_mode, and repair buffers both nets.
+set scan_enable [[ord::get_db_block] findNet scan_en]
+set test_enable [[ord::get_db_block] findNet test_mode]
+set joined 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL" || [$pin getNet] ne "NULL"} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {[string match $scan_pattern $master]} {
+    $pin connect $scan_enable
+  } elseif {[string match $gate_pattern $master]} {
+    $pin connect $test_enable
+  } else {
+    error "open SE pin on [$inst getName] ($master)"
+  }
+  incr joined
+}
+puts "test enables joined: $joined"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {cap slew fanout} \
+  > $build_dir/reports/place_unrepaired_paths.rpt
+report_worst_slack -max > $build_dir/reports/place_unrepaired_wns.rpt
+
+repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 
 # ----------------------------------------------------------------------------
 # Legal placement

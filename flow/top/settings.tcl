@@ -11,6 +11,10 @@ set die_margin         5.0
 set west_strip         30.0
 set east_strip         60.0
 set strip_density      0.25
+
+# The east block holds its synthesized area at half density, which is the
+# placement density of 0.70 after the growth of about 1.4 that repair adds.
+set east_density       0.50
 set west_units         {g_link* u_axis_in.* u_quant.* u_hash.* u_frame.*}
 set east_units         {u_final.* u_collect.* u_stage.* u_csr.*}
 set west_macros        {fakeregfile_64x64}
@@ -25,8 +29,13 @@ set mouth_window       120.0
 set mouth_depth        25.0
 set foot_window        30.0
 set pipe_window        40.0
+set strip_links {
+  u_event_pipe     west  east
+  u_shift_pipe     west  east
+  u_drained_pipe   east  west
+}
 set unit_regions {
-  collector        east_mouth   {u_collect.*}
+  collector        east_mouth   {u_collect.* g_status*.u_east_pipe.*}
   registers        east_foot    {u_csr.*}
 }
 
