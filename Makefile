@@ -74,7 +74,11 @@ auto-view: $(AUTO_VIEW)
 
 TOP         := $(LEVEL)
 SDC_FILE    := constraints/$(LEVEL).sdc
-RTL_FILES   := rtl/ndt_pkg.sv $(filter-out rtl/ndt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The partition reads only its own sources, as its design file lists them, so
+# a change in the top's RTL leaves the partition's build alone.
+RTL_FILES_ndt_part := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ndt_part.json'))['files']))")
+RTL_FILES_ndt_top  := rtl/ndt_pkg.sv $(filter-out rtl/ndt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES          := $(RTL_FILES_$(LEVEL))
 KIT_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
