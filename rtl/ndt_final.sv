@@ -42,10 +42,9 @@ module ndt_final
   // scheduled for CONTEXTS, which must be the divider's latency plus two, and
   // for the conversion latency plus one.
   localparam int DIV_ITERATIONS  = 3;
-  localparam int MUL_LATENCY     = 3;
   localparam int ADD_LATENCY     = 5;
   localparam int CONVERT_LATENCY = 2;
-  localparam int DIV_LATENCY     = 1 + (24 + DIV_ITERATIONS - 1) / DIV_ITERATIONS;
+  localparam int DIV_LATENCY     = 1 + (23 + DIV_ITERATIONS - 1) / DIV_ITERATIONS;
   localparam int MUL_WRITE       = MUL_LATENCY + 2;
   localparam int ADD_WRITE       = ADD_LATENCY + 2;
   localparam int DIV_WRITE       = (DIV_LATENCY + 2) % CONTEXTS;

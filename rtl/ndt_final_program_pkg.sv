@@ -14,6 +14,8 @@ package ndt_final_program_pkg;
   localparam int REGISTERS = 24;
   localparam int LENGTH    = 123;
 
+  localparam int MUL_LATENCY = 4;
+
   localparam logic [4:0] SRC_ZERO  = 5'd28;
   localparam logic [4:0] SRC_ONE   = 5'd29;
   localparam logic [4:0] SRC_PCT   = 5'd30;

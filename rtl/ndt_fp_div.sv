@@ -34,7 +34,7 @@ module ndt_fp_div #(
   // Residual bit k weighs 2^(k-25); bit 28 is the sign (-8).
   localparam int RESIDUAL = 29;
   localparam int DIGITS   = 25;
-  localparam int STAGES   = (DIGITS - 1 + ITERATIONS_PER_STAGE - 1) / ITERATIONS_PER_STAGE;
+  localparam int STAGES   = (DIGITS - 2 + ITERATIONS_PER_STAGE - 1) / ITERATIONS_PER_STAGE;
 
   typedef struct packed {
     logic                 valid;
@@ -237,10 +237,16 @@ module ndt_fp_div #(
   // Digit stages
   // ==========================================================================
 
+  // Digit 0 is taken in the unpack stage, which leaves the last digit stage
+  // one step short. Its carry part is zero and its choices do not wait for
+  // the first digit, so only the addend and digit muxes are added there.
+  state_t first;
   state_t stage_q [STAGES+1];
 
+  assign first = srt_step(unpacked, 0);
+
   always_ff @(posedge clk) begin
-    stage_q[0] <= unpacked;
+    stage_q[0] <= first;
     if (!rst_n) begin
       stage_q[0].valid <= 1'b0;
     end
@@ -252,8 +258,8 @@ module ndt_fp_div #(
     always_comb begin
       chain = stage_q[s];
       for (int i = 0; i < ITERATIONS_PER_STAGE; i++) begin
-        if (s * ITERATIONS_PER_STAGE + i < DIGITS - 1) begin
-          chain = srt_step(chain, s * ITERATIONS_PER_STAGE + i);
+        if (1 + s * ITERATIONS_PER_STAGE + i < DIGITS - 1) begin
+          chain = srt_step(chain, 1 + s * ITERATIONS_PER_STAGE + i);
         end
       end
     end

@@ -1,6 +1,6 @@
 // ============================================================================
 // ndt_fp_mul.sv
-// FP32 multiplier, three stages
+// FP32 multiplier, four stages
 // ============================================================================
 
 module ndt_fp_mul #(
@@ -77,13 +77,14 @@ module ndt_fp_mul #(
     end
   end
 
+  // The mantissa product is taken as four 24x6 partial products, registered
+  // before they are summed, so that no stage holds a whole 24x12 array.
   logic                 valid_1;
   logic [TAG_WIDTH-1:0] tag_1;
   logic                 sign_1;
   logic [1:0]           kind_1;
   logic signed [9:0]    exponent_1;
-  logic [35:0]          low_1;
-  logic [35:0]          high_1;
+  logic [3:0][29:0]     partial_1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,28 +96,22 @@ module ndt_fp_mul #(
     sign_1 <= a_0[31] ^ b_0[31];
     kind_1 <= kind;
     exponent_1 <= $signed({2'b00, a_0[30:23]}) + $signed({2'b00, b_0[30:23]}) - 10'sd127;
-    low_1 <= a_mantissa * b_mantissa[11:0];
-    high_1 <= a_mantissa * b_mantissa[23:12];
+    for (int k = 0; k < 4; k++) begin
+      partial_1[k] <= a_mantissa * b_mantissa[6*k +: 6];
+    end
   end
 
   // ==========================================================================
-  // Product and normalize
+  // Partial product sums
   // ==========================================================================
-
-  logic [47:0] product;
-  logic        carry;
-
-  assign product = {high_1, 12'd0} + {12'd0, low_1};
-  assign carry = product[47];
 
   logic                 valid_2;
   logic [TAG_WIDTH-1:0] tag_2;
   logic                 sign_2;
   logic [1:0]           kind_2;
   logic signed [9:0]    exponent_2;
-  logic [22:0]          fraction_2;
-  logic                 round_2;
-  logic                 sticky_2;
+  logic [35:0]          low_2;
+  logic [35:0]          high_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,15 +122,48 @@ module ndt_fp_mul #(
     tag_2 <= tag_1;
     sign_2 <= sign_1;
     kind_2 <= kind_1;
-    exponent_2 <= exponent_1 + $signed({9'd0, carry});
-    if (carry) begin
-      fraction_2 <= product[46:24];
-      round_2 <= product[23];
-      sticky_2 <= (product[22:0] != 23'd0);
+    exponent_2 <= exponent_1;
+    low_2 <= {partial_1[1], 6'd0} + {6'd0, partial_1[0]};
+    high_2 <= {partial_1[3], 6'd0} + {6'd0, partial_1[2]};
+  end
+
+  // ==========================================================================
+  // Product and normalize
+  // ==========================================================================
+
+  logic [47:0] product;
+  logic        carry;
+
+  assign product = {high_2, 12'd0} + {12'd0, low_2};
+  assign carry = product[47];
+
+  logic                 valid_3;
+  logic [TAG_WIDTH-1:0] tag_3;
+  logic                 sign_3;
+  logic [1:0]           kind_3;
+  logic signed [9:0]    exponent_3;
+  logic [22:0]          fraction_3;
+  logic                 round_3;
+  logic                 sticky_3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_3 <= 1'b0;
     end else begin
-      fraction_2 <= product[45:23];
-      round_2 <= product[22];
-      sticky_2 <= (product[21:0] != 22'd0);
+      valid_3 <= valid_2;
+    end
+    tag_3 <= tag_2;
+    sign_3 <= sign_2;
+    kind_3 <= kind_2;
+    exponent_3 <= exponent_2 + $signed({9'd0, carry});
+    if (carry) begin
+      fraction_3 <= product[46:24];
+      round_3 <= product[23];
+      sticky_3 <= (product[22:0] != 23'd0);
+    end else begin
+      fraction_3 <= product[45:23];
+      round_3 <= product[22];
+      sticky_3 <= (product[21:0] != 22'd0);
     end
   end
 
@@ -149,29 +177,29 @@ module ndt_fp_mul #(
   logic [23:0]       rounded;
   logic signed [9:0] exponent_rounded;
 
-  assign round_up = round_2 && (sticky_2 || fraction_2[0]);
-  assign rounded = {1'b0, fraction_2} + 24'(round_up);
-  assign exponent_rounded = exponent_2 + $signed({9'd0, rounded[23]});
+  assign round_up = round_3 && (sticky_3 || fraction_3[0]);
+  assign rounded = {1'b0, fraction_3} + 24'(round_up);
+  assign exponent_rounded = exponent_3 + $signed({9'd0, rounded[23]});
 
   always_comb begin
-    if (kind_2 == KIND_NAN) begin
+    if (kind_3 == KIND_NAN) begin
       out_result = 32'h7FC00000;
-    end else if (kind_2 == KIND_INF) begin
-      out_result = {sign_2, 8'hFF, 23'd0};
-    end else if (kind_2 == KIND_ZERO) begin
-      out_result = {sign_2, 31'd0};
-    end else if (exponent_2 == 10'sd0 && fraction_2 == 23'h7FFFFF) begin
-      out_result = {sign_2, 8'd1, 23'd0};
-    end else if (exponent_2 <= 10'sd0) begin
-      out_result = {sign_2, 31'd0};
+    end else if (kind_3 == KIND_INF) begin
+      out_result = {sign_3, 8'hFF, 23'd0};
+    end else if (kind_3 == KIND_ZERO) begin
+      out_result = {sign_3, 31'd0};
+    end else if (exponent_3 == 10'sd0 && fraction_3 == 23'h7FFFFF) begin
+      out_result = {sign_3, 8'd1, 23'd0};
+    end else if (exponent_3 <= 10'sd0) begin
+      out_result = {sign_3, 31'd0};
     end else if (exponent_rounded >= 10'sd255) begin
-      out_result = {sign_2, 8'hFF, 23'd0};
+      out_result = {sign_3, 8'hFF, 23'd0};
     end else begin
-      out_result = {sign_2, exponent_rounded[7:0], rounded[22:0]};
+      out_result = {sign_3, exponent_rounded[7:0], rounded[22:0]};
     end
   end
 
-  assign out_valid = valid_2;
-  assign out_tag = tag_2;
+  assign out_valid = valid_3;
+  assign out_tag = tag_3;
 
 endmodule

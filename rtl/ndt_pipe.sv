@@ -15,21 +15,31 @@ module ndt_pipe #(
 );
 
   logic [WIDTH-1:0] stage_q [STAGES];
+  logic             stage_rst_n [STAGES];
 
+  // The reset travels down the pipe beside the data, one flop per stage, so
+  // that no stage is reset across the whole length of the link. A stage
+  // leaves reset in the same cycle as the data behind it and enters reset
+  // a cycle per stage late, which is harmless while the far end is in reset.
   for (genvar i = 0; i < STAGES; i++) begin : g_stage
     logic [WIDTH-1:0] stage_in;
 
     if (i == 0) begin : g_first
       assign stage_in = in_bus;
+      assign stage_rst_n[i] = rst_n;
     end else begin : g_next
       assign stage_in = stage_q[i-1];
+
+      always_ff @(posedge clk) begin
+        stage_rst_n[i] <= stage_rst_n[i-1];
+      end
     end
 
     // Bit 0 is the valid or pulse bit and the only one with a reset. The
     // upper bits load only with it to keep them quiet between transfers.
     // With FLAGS set every bit is a separate flag or count with a reset.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!stage_rst_n[i]) begin
         stage_q[i][0] <= 1'b0;
       end else begin
         stage_q[i][0] <= stage_in[0];
@@ -39,7 +49,7 @@ module ndt_pipe #(
     // Payload
     if (WIDTH > 1 && FLAGS) begin : g_flags
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!stage_rst_n[i]) begin
           stage_q[i][WIDTH-1:1] <= '0;
         end else begin
           stage_q[i][WIDTH-1:1] <= stage_in[WIDTH-1:1];

@@ -488,21 +488,23 @@ module ndt_top
   logic [31:0] frames;
   logic [3:0]  cause_clear;
 
-  // Ingress events and the frame shift cross to the east strip in two
-  // stages. Their counts and the status bits lag the port by two cycles.
+  // Ingress events cross to the east strip in three stages and the frame
+  // shift in two. The shift must stay two stages because STATUS has to show
+  // the shift of a one-beat frame by the first read after its pt_tlast.
+  // Each pipe takes the reset of the strip it starts in.
   logic [3:0]  east_events;
   logic [4:0]  east_shift;
 
-  ndt_pipe #(.WIDTH(4), .STAGES(2), .FLAGS(1'b1)) u_event_pipe (
+  ndt_pipe #(.WIDTH(4), .STAGES(3), .FLAGS(1'b1)) u_event_pipe (
     .clk     (clk_core),
-    .rst_n   (east_rst_n),
+    .rst_n   (west_rst_n),
     .in_bus  ({range_event, skip_event, accept_last, accept}),
     .out_bus (east_events)
   );
 
   ndt_pipe #(.WIDTH(5), .STAGES(2)) u_shift_pipe (
     .clk     (clk_core),
-    .rst_n   (east_rst_n),
+    .rst_n   (west_rst_n),
     .in_bus  ({west_shift, west_shift_loaded}),
     .out_bus (east_shift)
   );
@@ -510,7 +512,7 @@ module ndt_top
   // The end of a drain reopens ingress in the west strip
   ndt_pipe #(.WIDTH(1), .STAGES(2)) u_drained_pipe (
     .clk     (clk_core),
-    .rst_n   (west_rst_n),
+    .rst_n   (east_rst_n),
     .in_bus  (drained),
     .out_bus (west_drained)
   );

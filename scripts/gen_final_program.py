@@ -17,6 +17,7 @@ UNITS           = {"mul": 2, "add": 2, "div": 1}
 # divider's latency plus two contexts and a conversion lands one step later.
 CONTEXTS        = 11
 CONVERT_LATENCY = 3
+MUL_LATENCY     = 4
 REGISTER_LIMIT  = 28
 CONSTANTS       = {"ZERO": 28, "ONE": 29, "PCT": 30, "FLOOR": 31}
 ADD_OPS         = {"add": 0, "sub": 1, "absadd": 2, "max": 3, "maxf": 7}
@@ -428,6 +429,8 @@ def render(ops, length, registers, script):
     add("  localparam int REGISTERS = %d;" % registers)
     add("  localparam int LENGTH    = %d;" % length)
     add("")
+    add("  localparam int MUL_LATENCY = %d;" % MUL_LATENCY)
+    add("")
     for name, value in CONSTANTS.items():
         add("  localparam logic [4:0] SRC_%-5s = 5'd%d;" % (name, value))
     add("")
@@ -526,6 +529,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--length-limit", type=int, default=126)
     args = parser.parse_args()
+
+    # A product is written two steps after it leaves the multiplier and
+    # must land before its context comes round again.
+    if MUL_LATENCY + 2 >= CONTEXTS:
+        sys.exit("multiplier latency %d does not fit %d contexts" % (MUL_LATENCY, CONTEXTS))
 
     ops = build()
     link(ops)
