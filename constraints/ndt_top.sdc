@@ -214,6 +214,16 @@ if {$mode eq "flow"} {
     set_false_path -setup -from [get_ports {scan_en test_mode rst_core_n rst_reg_n}]
 }
 
+# The partitions' timing views keep their scan arcs for the shift mode, and a
+# view cannot see that scan_en is low in the functional mode. There the scan
+# pins of a partition carry chain data that no flop takes (every scan flop
+# selects D while scan_en is low), so those paths are cut in that mode only.
+# The shift mode times them at its own period.
+if {$mode eq "func"} {
+    set_false_path -to   [get_pins u_part*/scan_in*]
+    set_false_path -through [get_pins u_part*/scan_out*]
+}
+
 set_input_delay  {*}$core_side    -max $scan_budget    [get_ports scan_in*]
 set_input_delay  {*}$core_side    -min 0.0             [get_ports scan_in*]
 set_input_delay  {*}$control_side -max $control_budget [get_ports {scan_en test_mode}]

@@ -388,9 +388,11 @@ clear is over by then. No event is lost to a clear.
 --------------------
 
 Each reset pin is asserted asynchronously and released through a synchronizer in its
-domain. The reset reaches the logic at the second edge of the domain's clock after the pin
-falls, and it is released at the fourth or fifth edge after the pin rises. The partitions
-receive the core reset two core cycles after the top's logic. The register
+domain. In the core domain the synchronizer's output passes one register of the reset tree
+to every region, so the reset acts on the logic at the fourth ``clk_core`` edge after the pin
+falls, and at the second in ``test_mode``, where the pin bypasses the synchronizer. It is
+released likewise, and every region and partition leaves reset in the same cycle. In the
+register domain the reset acts at the third ``clk_reg`` edge after the pin falls. The register
 synchronizer runs on ``clk_reg``, so ``clk_reg_en`` must toggle for the register reset to
 take effect. In ``test_mode`` the pins drive the resets directly. The following table gives
 what each reset does.

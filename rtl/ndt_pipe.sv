@@ -36,7 +36,9 @@ module ndt_pipe #(
     end
 
     // Bit 0 is the valid or pulse bit and the only one with a reset. The
-    // upper bits load only with it to keep them quiet between transfers.
+    // upper bits load on every edge, because an enable from the valid bit
+    // would have to fan out along the channel to every payload flop. Both
+    // ends hold their payload between transfers, so the stages stay quiet.
     // With FLAGS set every bit is a separate flag or count with a reset.
     always_ff @(posedge clk) begin
       if (!stage_rst_n[i]) begin
@@ -57,9 +59,7 @@ module ndt_pipe #(
       end
     end else if (WIDTH > 1) begin : g_payload
       always_ff @(posedge clk) begin
-        if (stage_in[0]) begin
-          stage_q[i][WIDTH-1:1] <= stage_in[WIDTH-1:1];
-        end
+        stage_q[i][WIDTH-1:1] <= stage_in[WIDTH-1:1];
       end
     end
   end

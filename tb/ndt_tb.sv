@@ -1307,17 +1307,18 @@ module ndt_tb;
     write_reg(REG_IRQ_ENABLE, 32'h0);
   endtask
 
-  // Reset pin pulsed for two core cycles in test mode, where it bypasses the synchronizer. The
-  // register bus stays idle throughout, because test mode also opens the register clock gate.
+  // Reset pin pulsed for two core cycles in test mode, where it bypasses the synchronizer.
+  // test_mode is high only while the pin is low, because test mode also opens every clock
+  // gate, so enabled registers of the netlist load on every edge and the idle design would
+  // not hold its state. The register bus stays idle throughout.
   task automatic pulse_core_reset_in_test_mode();
     logic [31:0] data;
     int          ready_high;
     wait_core(20);
     @(negedge clk_core);
-    test_mode = 1'b1;
-    wait_core(4);
     check(pt_tready === 1'b1, "pt_tready low before the test mode reset");
 
+    test_mode         = 1'b1;
     rst_core_n        = 1'b0;
     core_reset_active = 1;
     rec_window        = 0;
@@ -1327,6 +1328,7 @@ module ndt_tb;
     pt_frame_index    = 8;
     wait_core(2);
     rst_core_n         = 1'b1;
+    test_mode          = 1'b0;
     core_release_cycle = cycle;
     core_reset_active  = 0;
 
@@ -1334,7 +1336,6 @@ module ndt_tb;
     ready_high = 0;
     for (int n = 0; n < CLEAR - 40; n++) begin
       if (pt_tready !== 1'b0) ready_high++;
-      if (n == 10) test_mode = 1'b0;
       @(negedge clk_core);
     end
     check(ready_high == 0, $sformatf("pt_tready high in %0d cycles of the clear after a test mode reset",
