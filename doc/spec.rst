@@ -582,19 +582,19 @@ sign-off limits are twice each estimate and are not targets. The first synthesis
 each level's cell count and the chosen bank count in the run table.
 
 The first synthesis set the count at 4. The following table gives the synthesized and
-placed figures of that count (runs R02, R03 and R04 of the run table).
+placed figures of that count (runs R03 and R06 of the run table).
 
 ==============  ====================  ===========  =============  ===============
 Level           Synthesized cells     Flops        Placed cells   Estimate
 ==============  ====================  ===========  =============  ===============
 ``ndt_part``    53,603                17,432       105,980        62,000
-``ndt_top``     54,568                16,492       122,976        35,000
+``ndt_top``     56,901                18,282       107,576        35,000
 ==============  ====================  ===========  =============  ===============
 
 The partition's synthesized count lies 14% under its estimate. Three banks would take it to
 about 42,000 (scaling the banks' share of the flops), further from the estimate, so 4 is the
-nearest count, and it is the count at which section 9 derives the rate. The top lies 56% over
-its estimate, because the finalize unit alone takes about 32,300 cells to meet the initiation
+nearest count, and it is the count at which section 9 derives the rate. The top lies 63% over
+its estimate, because the finalize unit alone takes about 34,000 cells to meet the initiation
 interval of section 7 with correctly rounded division and square root. Placement nearly
 doubles both counts, mostly with buffers that hold every net to the 60 ps transition limit at
 SS. Both synthesized counts stay well under the sign-off capacity.
@@ -730,7 +730,16 @@ Die         strips, array and a 5 um margin                      594 x 366
 ==========  ===================================================  =========
 
 The array is 2 x 242 + 10 = 494 um wide and 2 x 173 + 10 = 356 um high. The die is
-5 + 30 + 494 + 60 + 5 = 594 um wide and 5 + 356 + 5 = 366 um high. The partitions are
+5 + 30 + 494 + 60 + 5 = 594 um wide and 5 + 356 + 5 = 366 um high.
+
+These are the trial sizes. The first placements derive the outline from the netlists. The
+partition core is 263.25 x 188.19 um (aspect 1.40) from its synthesized area grown by the
+measured factor of 1.40 from scan netlist to placed design, at 66%. The east strip is set by
+the east units, which hold 90% of the top's 17,984 flops and 9,194 um\ :sup:`2` of its
+synthesized area: at half density they need a square of 135.6 um, and the staging column adds
+37.25 um, so the strip is 172.9 um wide rather than 60. The die of the placed top (run R06)
+is 753.4 x 399.06 um. The outline is fixed at RTL freeze from the first routed top and never
+grows after that. The partitions are
 placed with ``u_part0`` north-west, ``u_part1`` north-east, ``u_part2`` south-west and
 ``u_part3`` south-east. The north row is placed R0 and the south row MX, so each partition
 has its pins on the edge that faces the horizontal channel, with the ``upd_`` pins at the

@@ -87,3 +87,14 @@ Area is the placed standard-cell area without taps and macros.
      - 0
      - 15,084.7
      - ``r05_part_routed.rst``
+   * - R06
+     - da6e59c
+     - ndt_top
+     - placed
+     - -204.0
+     - -6,486.7
+     - not run
+     - 0
+     - not routed
+     - 15,229.8
+     - ``r06_top_rework.rst``
