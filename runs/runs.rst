@@ -98,3 +98,14 @@ Area is the placed standard-cell area without taps and macros.
      - not routed
      - 15,229.8
      - ``r06_top_rework.rst``
+   * - R07
+     - 2d46ff6
+     - ndt_part
+     - whole sign-off run
+     - +20.8
+     - 0.0
+     - +9.9
+     - 0
+     - 0
+     - 15,085
+     - ``r07_part_signoff.rst``
