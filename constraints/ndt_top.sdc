@@ -168,11 +168,10 @@ set_output_delay {*}$reg_side -min 0.0   $csr_outputs
 
 # Budgets are 40% of the shift period in shift mode (2000 ps). In the
 # functional mode the SoC holds scan_in static and does not sample scan_out,
-# which still carries the last flop of each chain, so the ports are timed with
-# no outside delay there. They stay constrained without an exception, and the
-# partition chains' ports may cross half the die in one core cycle.
+# which still carries the last flop of each chain, so the ports keep only a
+# token 50 ps outside delay there. They stay constrained without an exception.
 if {$mode eq "func"} {
-    set scan_budget 0.0
+    set scan_budget 50.0
 } else {
     set scan_budget [expr {0.4 * $core_period}]
 }

@@ -7,6 +7,10 @@ include        = "signoff/ndt_top.limits.toml"
 design         = "design.json"
 related_clocks = [["clk_core", "clk_reg"]]
 
+# Views of the hardened partition, as its own build writes them
+[vars]
+part_views = "build/ndt_part/abstract"
+
 [files]
 synth = "build/ndt_top/synth/ndt_top.v"
 def   = "build/ndt_top/final/ndt_top.def"
@@ -33,12 +37,12 @@ name     = ["clk_reg_en"]
 input_ns = [0.0, 0.300]
 
 # The SoC holds scan_in static and leaves scan_out unread in the functional
-# mode, so the scan ports have no outside delay there
+# mode, so the scan ports keep only a token outside delay there
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.050]
+output_ns = [0.0, 0.050]
 
 [[timing.port]]
 name      = ["pt_*"]
@@ -84,6 +88,11 @@ reason = "test_mode bypasses the reset synchronizers, so the pins drive the rese
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "ndt_part"
+lef   = "$part_views/ndt_part.lef"
+gds   = "build/ndt_part/final/ndt_part.gds"
 
 [[macro]]
 name  = "fakeram7_64x256"
