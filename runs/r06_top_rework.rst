@@ -31,7 +31,9 @@ pin through 20 buffers:
 
 The partitions' timing views keep their scan arcs for the shift mode, so in the
 functional mode the paths into and out of the partition scan pins are cut, with
-the reason in the SDC; they had set the WNS at -1,049 ps in that mode.
+the reason in the SDC; they had set the WNS at -1,049 ps in that mode. The functional mode keeps a
+token 50 ps outside delay on the scan ports (f44593b), since the sign-off command
+wants every port's maximum delay above zero.
 
 The following table gives the figures of the main runs.
 
@@ -41,7 +43,7 @@ The following table gives the figures of the main runs.
    * - Figure
      - R04
      - After the floorplan round
-     - R06 (da6e59c)
+     - R06 (f44593b)
    * - Die (um)
      - 678.2 x 399.1
      - 753.0 x 399.1
@@ -61,7 +63,7 @@ The following table gives the figures of the main runs.
    * - TNS placed (ps)
      - -1,601,641
      - -94,571
-     - -6,486.7
+     - -6,510.2
    * - Overflow markers
      - 20,000
      - 0

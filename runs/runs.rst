@@ -88,11 +88,11 @@ Area is the placed standard-cell area without taps and macros.
      - 15,084.7
      - ``r05_part_routed.rst``
    * - R06
-     - da6e59c
+     - f44593b
      - ndt_top
      - placed
      - -204.0
-     - -6,486.7
+     - -6,510.2
      - not run
      - 0
      - not routed
