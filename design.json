@@ -83,7 +83,8 @@
     "fakeram_256x128",
     "fakeram7_256x32",
     "fakeregfile_64x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "ndt_part"
   ],
   "platform": "asap7",
   "flow": {
