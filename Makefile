@@ -356,3 +356,6 @@ clean-level:
 
 # Checks run on every landing
 include ci.mk
+
+# Own checks of the built levels
+include $(sort $(wildcard mk/*.mk))
