@@ -29,3 +29,6 @@ REPAIR_TIMING_ARGS = -copy_registers off
 # Hook that holds the clock nets above the leaves to their layers, sourced by
 # the routing stages with $clock_layer_range and $upper_clock_nets set.
 CLOCK_LAYERS_HOOK = $(CURDIR)/tools/clock_layers.tcl
+
+# Repair settings of the layout tool's own, sourced ahead of setup repair
+export REPAIR_CONFIG_HOOK := $(CURDIR)/tools/repair_config.tcl
