@@ -107,7 +107,10 @@ SYNTH_EFFORT  ?= 2
 SYNTH_KEEP    ?=
 SYNTH_GATE    := ICGx1_ASAP7_75t_R
 SYNTH_GATE_MIN_BITS := 4
-SYNTH_DONT    := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*
+# The kit's full adder is slow at SS, and the finalize unit's carry-save
+# stages in the top miss the clock with it. The partition meets with it.
+SLOW_CELLS_ndt_top := FAx1_ASAP7_75t_*
+SYNTH_DONT    := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* $(SLOW_CELLS_$(LEVEL))
 synth_INPUTS   = $(BUILD)/stamps/auto.sha $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
 synth_WORDS    = $(TOOL_VERSIONS) $(CELL_LIBS) $(MACRO_LIBS) $(SYNTH_EFFORT) $(SYNTH_KEEP) \
                  $(SYNTH_GATE) $(SYNTH_GATE_MIN_BITS) $(SYNTH_DONT) $(BLACKBOXES_$(LEVEL))
@@ -129,7 +132,7 @@ synth: $(SYNTH_NETLIST)
 # Layout
 # ----------------------------------------------------------------------------
 
-LAYOUT_DONT   := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+LAYOUT_DONT   := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* $(SLOW_CELLS_$(LEVEL))
 LAYOUT_WORDS   = $(TOOL_VERSIONS) $(LAYOUT_DONT) $(REPAIR_DESIGN_ARGS) $(REPAIR_TIMING_ARGS) $(THREADS) $(LEF_FILES)
 LAYOUT_COMMON  = flow/settings/common.tcl $(LAYOUT_SETTINGS_$(LEVEL))
 LAYOUT_SETTINGS_$(LEVEL) ?= flow/settings/$(LEVEL).tcl

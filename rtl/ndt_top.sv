@@ -336,11 +336,14 @@ module ndt_top
   // Partition status
   // ==========================================================================
 
-  // One register beside each partition, then one beside each strip. Drop
-  // counts are only summed and sts_ready only holds ingress back, so the
-  // delay is harmless.
+  // One register beside each partition, then two more to the collector at
+  // the east mouth and one to the west strip. The far stages take a copy of
+  // the partition reset made beside the partition, which travels with the
+  // data, so that no reset net spans the die. Drop counts are only summed and
+  // sts_ready only holds ingress back, so the delay is harmless.
   logic [3:0][6:0] status_near;
   logic [3:0][6:0] status_east;
+  logic [3:0]      status_rst_n;
   logic [3:0]      status_ready;
   logic [3:0][2:0] status_full_drops;
   logic [3:0][2:0] status_sat_hits;
@@ -353,16 +356,20 @@ module ndt_top
       .out_bus (status_near[p])
     );
 
-    ndt_pipe #(.WIDTH(7), .STAGES(1), .FLAGS(1'b1)) u_east_pipe (
+    always_ff @(posedge clk_core) begin
+      status_rst_n[p] <= part_rst_n[p];
+    end
+
+    ndt_pipe #(.WIDTH(7), .STAGES(2), .FLAGS(1'b1)) u_east_pipe (
       .clk     (clk_core),
-      .rst_n   (east_rst_n),
+      .rst_n   (status_rst_n[p]),
       .in_bus  (status_near[p]),
       .out_bus (status_east[p])
     );
 
     ndt_pipe #(.WIDTH(1), .STAGES(1)) u_west_pipe (
       .clk     (clk_core),
-      .rst_n   (west_rst_n),
+      .rst_n   (status_rst_n[p]),
       .in_bus  (status_near[p][0]),
       .out_bus (west_ready[p])
     );

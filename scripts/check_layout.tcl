@@ -381,6 +381,35 @@ proc is_scan_flop {inst} {
 }
 
 # Buffers, inverters and latches carry a chain without ending it.
+# Whether a net is driven from the named port through buffers alone
+proc from_port {net port} {
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inputs {}
+        foreach pin [[$iterm getInst] getITerms] {
+          if {[$pin isInputSignal]} {
+            lappend inputs $pin
+          }
+        }
+        if {[llength $inputs] == 1} {
+          set next [[lindex $inputs 0] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 proc pass_output {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -404,6 +433,15 @@ proc pass_output {inst} {
   set clocked [expr {"CLK" in $inputs}]
   if {[llength $inputs] == 1 || ($clocked && [llength $inputs] == 2 && "D" in $inputs)} {
     return [$inst findITerm [lindex $outputs 0]]
+  }
+
+  # Scan output gate, an AND with scan_en behind its buffers
+  if {[llength $inputs] == 2 && [string match AND2* [$master getName]]} {
+    foreach input $inputs {
+      if {[from_port [[$inst findITerm $input] getNet] scan_en]} {
+        return [$inst findITerm [lindex $outputs 0]]
+      }
+    }
   }
   return {}
 }

@@ -205,7 +205,7 @@ proc matching {patterns} {
   foreach pattern $patterns {
     set matched 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
         lappend found $inst
         incr matched
       }
@@ -236,22 +236,34 @@ set boxes [dict create \
   east_foot    [list $east_x0 $core_y0 $core_x1 [on_row [expr {$core_y0 + $foot_window}]]] \
 ]
 
+set centre_flops [matching $centre_registers]
 set region_log {}
 foreach {name box_name patterns} $unit_regions {
   set box [dict get $boxes $box_name]
-  set members [make_region $name [matching $patterns] {*}$box]
+  set insts {}
+  foreach inst [matching $patterns] {
+    if {$inst ni $centre_flops} {
+      lappend insts $inst
+    }
+  }
+  set members [make_region $name $insts {*}$box]
   lappend region_log [format "%-34s %6d  %s" $name $members [join [lmap value $box {format %.3f $value}] " "]]
 }
 
 # Each stage of a channel pipeline gets a window of its own, at an even share
 # of the way between the partition's upd_ or drn_ pins and the strip at the
 # other end of the link. Left to itself, the placer heaps the stages at one
-# end and leaves a single long hop.
+# end and leaves a single long hop. The reset flop of a stage is loaded from
+# the stage before it, so it joins the window of that stage and both of its
+# hops stay as short as the data's.
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^g_link\[(\d+)\]\..*\.(u_(upd|drn)_(credit_)?pipe)\.stage_q\[(\d+)\]} $name -> \
          index pipe link credit stage]} {
     lappend stages($index,$pipe) [list $stage $inst]
+  } elseif {[regexp {^g_link\[(\d+)\]\..*\.(u_(upd|drn)_(credit_)?pipe)\.stage_rst_n\[(\d+)\]} $name -> \
+         index pipe link credit stage]} {
+    lappend stages($index,$pipe) [list [expr {$stage - 1}] $inst]
   }
 }
 set channel_box [dict get $boxes channel]
@@ -298,6 +310,8 @@ foreach {pipe from to} $strip_links {
     if {[regexp "^${pipe}\\.stage_q\\\[(\\d+)\\\]" $name -> stage]} {
       lappend link_stages($pipe,$stage) $inst
       set count [expr {max($count, $stage + 1)}]
+    } elseif {[regexp "^${pipe}\\.stage_rst_n\\\[(\\d+)\\\]" $name -> stage]} {
+      lappend link_stages($pipe,[expr {$stage - 1}]) $inst
     }
   }
   if {$count == 0} {
@@ -313,17 +327,24 @@ foreach {pipe from to} $strip_links {
   }
 }
 
-# The first stage of each status link stands beside the partition's sts_
-# pins, and the stage after it joins the collector at the east mouth, where
-# its reset comes from. Left free, the placer puts both halfway along the
-# link.
+# The first stage of each status link and the reset copy beside it stand at
+# the partition's sts_ pins. The east link's middle stage and its reset flop
+# stand halfway to the collector, whose region holds the last stage, and the
+# west link's stage halfway to the west strip. Left free, the placer puts
+# them all near one end of the link.
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^g_status\[(\d+)\]\.u_near_pipe\.stage_q} $name -> index]} {
-    lappend near_stages($index) $inst
+  if {[regexp {^g_status\[(\d+)\]\.u_near_pipe\.stage_q} $name -> index] || \
+      [regexp {^status_rst_n\[(\d+)\]} $name -> index]} {
+    lappend status_stages($index,near) $inst
+  } elseif {[regexp {^g_status\[(\d+)\]\.u_east_pipe\.(stage_q\[0\]|stage_rst_n\[1\])} $name -> index]} {
+    lappend status_stages($index,east) $inst
+  } elseif {[regexp {^g_status\[(\d+)\]\.u_west_pipe\.stage_q} $name -> index]} {
+    lappend status_stages($index,west) $inst
   }
 }
-foreach index [lsort [array names near_stages]] {
+set mouth_x [expr {$east_x0 + $mouth_depth / 2.0}]
+foreach index {0 1 2 3} {
   set pin_x {}
   foreach iterm [[$block findInst u_part$index] getITerms] {
     if {[string match sts_* [[$iterm getMTerm] getName]]} {
@@ -331,10 +352,29 @@ foreach index [lsort [array names near_stages]] {
       lappend pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     }
   }
-  set x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
-  foreach inst $near_stages($index) {
-    lappend windows [list [expr {$x - $pipe_window / 4.0}] [expr {$x + $pipe_window / 4.0}] $inst]
+  set near_x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+  set places [dict create \
+    near $near_x \
+    east [expr {($near_x + $mouth_x) / 2.0}] \
+    west [expr {($near_x + $array_x0) / 2.0}]]
+  dict for {link x} $places {
+    if {![info exists status_stages($index,$link)]} {
+      error "no $link status stage of partition $index found"
+    }
+    foreach inst $status_stages($index,$link) {
+      lappend windows [list [expr {$x - $pipe_window / 4.0}] [expr {$x + $pipe_window / 4.0}] $inst]
+    }
   }
+}
+
+# The core reset synchronizer feeds every registered copy of the reset, in
+# the strips and beside each partition, so it stands at the crossing of the
+# channels, from where each copy is less than half the die away. CONFIG
+# stands there too, since the register block at the foot of the east strip
+# writes and reads it in a register clock cycle, two core cycles, while the
+# ingress in the west strip reads it in one core cycle.
+foreach inst [concat [matching {u_core_reset.*}] $centre_flops] {
+  lappend windows [list [expr {$centre_x - $pipe_window / 4.0}] [expr {$centre_x + $pipe_window / 4.0}] $inst]
 }
 
 # Windows that overlap become one region, since regions must not overlap.
@@ -387,6 +427,9 @@ proc stage_helpers {flops} {
   }
   set helpers {}
   foreach flop $flops {
+    if {[$flop findITerm D] eq "NULL"} {
+      continue
+    }
     foreach driver [private_peer [[$flop findITerm D] getNet] $member_names] {
       lappend helpers $driver
       foreach iterm [$driver getITerms] {

@@ -13,6 +13,69 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
+# Scan output gates
+# ----------------------------------------------------------------------------
+
+# Each of the top's own chains leaves through an AND gate with scan_en. In
+# the functional mode the port is then held low, and the chain's last flop,
+# which may stand anywhere on the die, has no path to it. Ports that a
+# partition drives are left alone, since the partition's pin is cut there.
+proc driven_by_block {net} {
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[[$driver getMaster] isBlock]} {
+      return 1
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
+set gated 0
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} {
+    continue
+  }
+  set tail [$port getNet]
+  if {[driven_by_block $tail]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$port getName]]
+  set gate [odb::dbInst_create $block $gate_master ${name}_gate]
+  set out [odb::dbNet_create $block ${name}_gated]
+  $port disconnect
+  $port connect $out
+  [$gate findITerm A] connect $tail
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $gate setLocation [$pin_box xMin] [$pin_box yMin]
+  $gate setPlacementStatus PLACED
+  incr gated
+}
+puts "scan outputs gated: $gated"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -38,7 +101,6 @@ remove_buffers
 
 # The SE pins left open for global placement are joined again, scan flops
 # to scan_en and clock gates to test_mode, and repair buffers both nets.
-set scan_enable [[ord::get_db_block] findNet scan_en]
 set test_enable [[ord::get_db_block] findNet test_mode]
 set joined 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -75,6 +137,7 @@ report_checks -path_delay max -group_path_count 20 -fields {cap slew fanout} \
   > $build_dir/reports/place_unrepaired_paths.rpt
 report_worst_slack -max > $build_dir/reports/place_unrepaired_wns.rpt
 
+source $::env(REPAIR_CONFIG_HOOK)
 repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 
 # ----------------------------------------------------------------------------

@@ -29,13 +29,16 @@ set mouth_window       120.0
 set mouth_depth        25.0
 set foot_window        30.0
 set pipe_window        40.0
+set scan_out_gate      AND2x2_ASAP7_75t_R
 set strip_links {
   u_event_pipe     west  east
   u_shift_pipe     west  east
   u_drained_pipe   east  west
 }
+# Register-domain flops whose core loads stand across the die
+set centre_registers   {u_csr.config_shift*}
 set unit_regions {
-  collector        east_mouth   {u_collect.* g_status*.u_east_pipe.*}
+  collector        east_mouth   {u_collect.* g_status*.u_east_pipe.stage_q\\\[1\\\]*}
   registers        east_foot    {u_csr.*}
 }
 
