@@ -109,3 +109,47 @@ Area is the placed standard-cell area without taps and macros.
      - 0
      - 15,085
      - ``r07_part_signoff.rst``
+   * - R08a
+     - working tree after f44593b (status reset copies, reset windows)
+     - ndt_top
+     - placed
+     - -248.1
+     - -19,239.4
+     - not run
+     - 0
+     - not routed
+     - 15,472.0
+     - ``r08_top_placed_closure.rst``
+   * - R08b
+     - as R08a, full adder barred, repair closes ends within reach, every scan output gated
+     - ndt_top
+     - placed
+     - -17.7
+     - -17.7
+     - not run
+     - 0
+     - not routed
+     - 15,357.1
+     - ``r08_top_placed_closure.rst``
+   * - R08c
+     - as R08b, only the top's own scan outputs gated
+     - ndt_top
+     - placed
+     - -276.3
+     - -13,183.0
+     - not run
+     - 0
+     - not routed
+     - 12,833.0
+     - ``r08_top_placed_closure.rst``
+   * - R08
+     - b03d879
+     - ndt_top
+     - placed
+     - +19.6
+     - 0.0
+     - not run
+     - 0
+     - not routed
+     - 15,221.7
+     - ``r08_top_placed_closure.rst``
