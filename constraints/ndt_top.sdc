@@ -219,7 +219,7 @@ if {$mode eq "flow"} {
 # selects D while scan_en is low), so those paths are cut in that mode only.
 # The shift mode times them at its own period.
 if {$mode eq "func"} {
-    set_false_path -to   [get_pins u_part*/scan_in*]
+    set_false_path -through [get_pins u_part*/scan_in*]
     set_false_path -through [get_pins u_part*/scan_out*]
 }
 
