@@ -21,12 +21,12 @@ endef
 ci: ci-function ci-tests ci-layout ci-early
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants of the top
+# Function: lock, design, bench, coverage and mutants of the top
 # ----------------------------------------------------------------------------
 
 # The partition's bench is the top's, so one run covers both levels.
 ci-function:
-	$(call signoff_check,signoff/ndt_top.toml,--only lock$(comma)design$(comma)bench$(comma)mutants,$(CI_DIR)/function)
+	$(call signoff_check,signoff/ndt_top.toml,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_DIR)/function)
 
 # ----------------------------------------------------------------------------
 # Own tests
