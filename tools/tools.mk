@@ -12,6 +12,11 @@ LAYOUT         = laypnr -exit
 SIMULATOR      = poppy sim
 EQUIVALENCE    = eqcheck --config
 
+# Simulators of the own checks, with {files} and {top} filled in by their
+# drivers: the final netlists without timing, and the RTL in four states
+GATE_SIMULATOR = poppy sim -nospecify --threads 2 -f {files} --top {top}
+RTL_SIMULATOR  = poppy sim --threads 2 -f {files} --top {top}
+
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1)
 
 # ----------------------------------------------------------------------------
@@ -32,3 +37,5 @@ CLOCK_LAYERS_HOOK = $(CURDIR)/tools/clock_layers.tcl
 
 # Repair settings of the layout tool's own, sourced ahead of setup repair
 export REPAIR_CONFIG_HOOK := $(CURDIR)/tools/repair_config.tcl
+
+include tools/equiv.mk
