@@ -18,7 +18,8 @@ LOGS       := $(LEVEL_DIR)/logs
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: all auto-view synth floorplan scan pins pdn place place-report image abstract clean-level FORCE \
-        cts global-route route finish gds route-report check-clock-layers test-clock-layers
+        cts global-route route finish gds route-report check-clock-layers test-clock-layers \
+        spef views handoff
 
 all: place-report image
 
@@ -60,6 +61,8 @@ VT_LIST     := LVT RVT SLVT
 CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
 CELL_LIBS   := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),\
                  $(AUTO_DIR)/lib/$(notdir $(firstword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))))
+TYPICAL_CELL_LIBS := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),\
+                 $(AUTO_DIR)/lib/$(notdir $(firstword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))))
 FAST_CELL_LIBS := $(foreach vt,$(VT_LIST),$(foreach group,$(CELL_GROUPS),\
                  $(AUTO_DIR)/lib/$(notdir $(firstword $(sort $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))))
 
@@ -85,16 +88,25 @@ KIT_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 MACROS_ndt_part    := fakeram_256x128 fakeram7_256x32
 MACROS_ndt_top     := fakeregfile_64x64 fakeram7_64x256
 BLACKBOXES_ndt_top := ndt_part
-BLOCKS_ndt_top     := $(BUILD)/ndt_part/abstract/ndt_part.lef $(BUILD)/ndt_part/abstract/ndt_part.lib
 
-MACRO_LIBS  := $(addprefix $(AUTO_DIR)/lib/,$(addsuffix .lib,$(MACROS_$(LEVEL))))
-MACRO_LEFS  := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS_$(LEVEL))))
-BLOCK_VIEWS := $(BLOCKS_$(LEVEL))
+# Views of a hardened block: its LEF and slow view, then its typical and
+# fast views, one file for each corner
+PART_VIEW_DIR          := $(BUILD)/ndt_part/abstract
+BLOCKS_ndt_top         := $(PART_VIEW_DIR)/ndt_part.lef $(PART_VIEW_DIR)/ndt_part_ss.lib
+TYPICAL_BLOCKS_ndt_top := $(PART_VIEW_DIR)/ndt_part_tt.lib
+FAST_BLOCKS_ndt_top    := $(PART_VIEW_DIR)/ndt_part_ff.lib
 
-# The top places the partition from its abstract, which the partition's own
-# build writes (rule in flow/top.mk), the timing view beside the LEF.
+MACRO_LIBS          := $(addprefix $(AUTO_DIR)/lib/,$(addsuffix .lib,$(MACROS_$(LEVEL))))
+MACRO_LEFS          := $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(MACROS_$(LEVEL))))
+BLOCK_VIEWS         := $(BLOCKS_$(LEVEL))
+TYPICAL_BLOCK_VIEWS := $(TYPICAL_BLOCKS_$(LEVEL))
+FAST_BLOCK_VIEWS    := $(FAST_BLOCKS_$(LEVEL))
+
+# The top places the partition from its routed abstract, which the
+# partition's own build writes (rule in flow/top.mk), the timing views of
+# every corner beside the LEF.
 ifneq ($(BLOCK_VIEWS),)
-$(filter %.lib,$(BLOCK_VIEWS)): $(filter %.lef,$(BLOCK_VIEWS)) ;
+$(filter %.lib,$(BLOCK_VIEWS)) $(TYPICAL_BLOCK_VIEWS) $(FAST_BLOCK_VIEWS): $(filter %.lef,$(BLOCK_VIEWS)) ;
 endif
 
 # ----------------------------------------------------------------------------
@@ -138,11 +150,14 @@ LAYOUT_COMMON  = flow/settings/common.tcl $(LAYOUT_SETTINGS_$(LEVEL))
 LAYOUT_SETTINGS_$(LEVEL) ?= flow/settings/$(LEVEL).tcl
 
 # Layout stages repair against the flow mode of the SDC, in which scan_en and
-# test_mode are free. The placed report times the func mode, and the abstract
-# is written in the view mode, which has no port drivers.
-FLOW_SDC_MODE   := flow
-REPORT_SDC_MODE := func
-VIEW_SDC_MODE   := view
+# test_mode are free. The placed report times the func mode, and the timing
+# views are written in the view mode, which has no port drivers. The top's
+# SDC has no view mode yet, so its own views take the flow mode.
+FLOW_SDC_MODE          := flow
+REPORT_SDC_MODE        := func
+VIEW_SDC_MODE_ndt_part := view
+VIEW_SDC_MODE_ndt_top  := flow
+VIEW_SDC_MODE          := $(VIEW_SDC_MODE_$(LEVEL))
 
 FLOORPLAN_TCL_ndt_part ?= flow/floorplan.tcl
 PINS_TCL_ndt_part      ?= flow/pins.tcl
@@ -162,8 +177,7 @@ scan_stitch_INPUTS  = $(STAMPS)/global_place.sha $(LAYOUT_COMMON) flow/scan_stit
 place_INPUTS        = $(STAMPS)/scan_stitch.sha $(LAYOUT_COMMON) $(PLACE_TCL_$(LEVEL))
 place_report_INPUTS = $(STAMPS)/place.sha $(LAYOUT_COMMON) flow/place_report.tcl
 image_INPUTS        = $(STAMPS)/place.sha flow/image.tcl
-abstract_INPUTS     = $(STAMPS)/place.sha $(LAYOUT_COMMON) flow/abstract.tcl
-$(foreach stage,floorplan scan pins pdn global_place scan_stitch place place_report image abstract,\
+$(foreach stage,floorplan scan pins pdn global_place scan_stitch place place_report image,\
   $(eval $(stage)_WORDS = $$(LAYOUT_WORDS)))
 
 export LEVEL TOP PLATFORM_DIR SDC_FILE
@@ -172,8 +186,9 @@ export BUILD_DIR      := $(CURDIR)/$(LEVEL_DIR)
 export NUM_THREADS    := $(THREADS)
 export NETLIST        := $(CURDIR)/$(SYNTH_NETLIST)
 export LEF_FILES      := $(KIT_LEFS) $(MACRO_LEFS) $(addprefix $(CURDIR)/,$(filter %.lef,$(BLOCK_VIEWS)))
-export LIB_FILES      := $(addprefix $(CURDIR)/,$(CELL_LIBS) $(MACRO_LIBS) $(filter %.lib,$(BLOCK_VIEWS)))
-export FAST_LIB_FILES := $(addprefix $(CURDIR)/,$(FAST_CELL_LIBS) $(MACRO_LIBS) $(filter %.lib,$(BLOCK_VIEWS)))
+export LIB_FILES         := $(addprefix $(CURDIR)/,$(CELL_LIBS) $(MACRO_LIBS) $(filter %.lib,$(BLOCK_VIEWS)))
+export TYPICAL_LIB_FILES := $(addprefix $(CURDIR)/,$(TYPICAL_CELL_LIBS) $(MACRO_LIBS) $(TYPICAL_BLOCK_VIEWS))
+export FAST_LIB_FILES    := $(addprefix $(CURDIR)/,$(FAST_CELL_LIBS) $(MACRO_LIBS) $(FAST_BLOCK_VIEWS))
 export DONT_USE_CELLS := $(LAYOUT_DONT)
 export REPAIR_DESIGN_ARGS REPAIR_TIMING_ARGS CLOCK_LAYERS_HOOK
 
@@ -216,9 +231,6 @@ $(LEVEL_DIR)/place.png: $(STAMPS)/image.sha $(LEVEL_DIR)/5_3_place.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CURDIR)/$(LEVEL_DIR)/5_3_place.def IMAGE_FILE=$(CURDIR)/$@ \
 	openroad -no_init -exit flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
 
-$(LEVEL_DIR)/abstract/$(TOP).lef: $(STAMPS)/abstract.sha $(LEVEL_DIR)/5_3_place.odb
-	$(call layout,abstract,flow/abstract.tcl,$(VIEW_SDC_MODE))
-
 floorplan:    $(LEVEL_DIR)/1_floorplan.odb
 scan:         $(LEVEL_DIR)/2_scan.odb
 pins:         $(LEVEL_DIR)/3_pins.odb
@@ -226,16 +238,15 @@ pdn:          $(LEVEL_DIR)/4_pdn.odb
 place:        $(LEVEL_DIR)/5_3_place.odb
 place-report: $(REPORTS)/place.rpt
 image:        $(LEVEL_DIR)/place.png
-abstract:     $(LEVEL_DIR)/abstract/$(TOP).lef
 
 # ----------------------------------------------------------------------------
 # Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
-# These stages load the fast corner beside the slow one, for hold repair.
-# A hardened block has a slow timing view only, which then serves both.
+# These stages load the fast corner beside the slow one, for hold repair,
+# with a hardened block's fast view in the fast corner.
 POST_PLACE_WORDS = $(LAYOUT_WORDS) $(FAST_CELL_LIBS)
-POST_PLACE_COMMON = $(LAYOUT_COMMON) flow/settings/corners.tcl
+POST_PLACE_COMMON = $(LAYOUT_COMMON) flow/settings/corners.tcl $(FAST_BLOCK_VIEWS)
 
 CTS_TCL_$(LEVEL)          ?= flow/cts.tcl
 GLOBAL_ROUTE_TCL_$(LEVEL) ?= flow/global_route.tcl
@@ -346,6 +357,72 @@ finish:             $(FINAL_DEF) $(FINAL_GDS)
 gds:                $(FINAL_GDS)
 route-report:       $(REPORTS)/route.rpt
 check-clock-layers: $(REPORTS)/clock_layers.rpt
+
+# ----------------------------------------------------------------------------
+# Abstract, parasitics and timing views
+# ----------------------------------------------------------------------------
+
+# Every view comes from the final database. Each corner is extracted and
+# timed in a session of its own that loads only that corner's libraries,
+# because a session with several corners gives every view the slow
+# clock-to-output.
+VIEW_DIR       := $(LEVEL_DIR)/abstract
+VIEW_CORNERS   := slow typical fast
+CORNER_slow    := ss
+CORNER_typical := tt
+CORNER_fast    := ff
+VIEW_LEF       := $(VIEW_DIR)/$(TOP).lef
+VIEW_LIBS      := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(CORNER_$(corner)).lib)
+FINAL_SPEFS    := $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/$(TOP)_$(CORNER_$(corner)).spef)
+
+VIEW_COMMON = $(STAMPS)/finish.sha $(POST_PLACE_COMMON) flow/abstract.tcl
+lef_INPUTS          = $(VIEW_COMMON)
+view_slow_INPUTS    = $(VIEW_COMMON)
+view_typical_INPUTS = $(VIEW_COMMON) $(TYPICAL_BLOCK_VIEWS)
+view_fast_INPUTS    = $(VIEW_COMMON)
+lef_WORDS           = $(LAYOUT_WORDS)
+view_slow_WORDS     = $(LAYOUT_WORDS) $(CELL_LIBS) $(MACRO_LIBS) $(VIEW_SDC_MODE)
+view_typical_WORDS  = $(LAYOUT_WORDS) $(TYPICAL_CELL_LIBS) $(MACRO_LIBS) $(VIEW_SDC_MODE)
+view_fast_WORDS     = $(LAYOUT_WORDS) $(FAST_CELL_LIBS) $(MACRO_LIBS) $(VIEW_SDC_MODE)
+
+# $(call view,corner or lef): one session of the views
+define view
+	@mkdir -p $(VIEW_DIR) $(FINAL_DIR) $(REPORTS) $(LOGS)
+	VIEW_CORNER=$(1) SDC_MODE=$(VIEW_SDC_MODE) AUTO_VIEW=$(realpath $(AUTO_VIEW)) \
+	  $(LAYOUT) flow/abstract.tcl > $(LOGS)/abstract_$(1).log 2>&1 \
+	  || { tail -20 $(LOGS)/abstract_$(1).log; exit 1; }
+endef
+
+$(VIEW_LEF): $(STAMPS)/lef.sha $(FINAL_DEF)
+	$(call view,lef)
+
+$(foreach corner,$(VIEW_CORNERS),$(eval \
+$(VIEW_DIR)/$(TOP)_$(CORNER_$(corner)).lib $(FINAL_DIR)/$(TOP)_$(CORNER_$(corner)).spef &: \
+  $(STAMPS)/view_$(corner).sha $(FINAL_DEF) ; $$(call view,$(corner))))
+
+abstract: $(VIEW_LEF) $(VIEW_LIBS)
+spef:     $(FINAL_SPEFS)
+views:    abstract spef
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The SDC sources the automotive view, which goes with it. SHA256SUMS lists
+# every file handed off.
+HANDOFF_DIR     := $(LEVEL_DIR)/handoff
+HANDOFF_SOURCES := $(FINAL_GDS) $(VIEW_LEF) $(VIEW_LIBS) $(FINAL_DIR)/$(TOP).v $(FINAL_SPEFS) \
+                   $(SDC_FILE) $(AUTO_VIEW)
+HANDOFF_FILES   := $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_SOURCES)))
+
+$(foreach source,$(HANDOFF_SOURCES),$(eval \
+$(HANDOFF_DIR)/$(notdir $(source)): $(source) ; @mkdir -p $$(@D) && cp -p $$< $$@))
+
+$(HANDOFF_DIR)/SHA256SUMS: $(HANDOFF_FILES)
+	cd $(@D) && sha256sum $(notdir $(HANDOFF_FILES)) > $(@F)
+	@cat $@
+
+handoff: $(HANDOFF_DIR)/SHA256SUMS
 
 # ----------------------------------------------------------------------------
 # Housekeeping

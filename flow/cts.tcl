@@ -40,8 +40,16 @@ puts "macro clock pins taken off the tree: [llength $macro_clocks]"
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# A level may name the cells of its tree. Left to itself, the tree builder
+# took the RVT family on one placement and SLVT on the next, 170 ps apart in
+# latency.
+set tree_options {}
+if {[info exists clock_tree_buffers]} {
+  lappend tree_options -buf_list $clock_tree_buffers
+}
+
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_tree_skew -max_slew $clock_tree_slew
+clock_tree_synthesis -max_skew $clock_tree_skew -max_slew $clock_tree_slew {*}$tree_options
 
 # ----------------------------------------------------------------------------
 # Macro clock leaves

@@ -38,15 +38,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Default via arrays above M6 stand closer than the cut spacing rule allows.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $via_cut_pitch $via_cut_pitch]
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $via_cut_pitch $via_cut_pitch]
+# Default via arrays above M6 stand closer than the cut spacing rules allow.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cut_pitch]
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $v7_cut_pitch $v7_cut_pitch]
 
 # ----------------------------------------------------------------------------
 # Macro grid
 # ----------------------------------------------------------------------------
 
-# The SRAM supply rails run on M4 and are reached by the M5 straps above.
+# The SRAM supply rails run on M4. Each SRAM draws several milliamperes, too
+# much for the two core straps that cross a narrow one, so the macro grid
+# lays its own M5 straps over it and joins them to the core's M6.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -55,7 +57,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+
+lassign $macro_m5_strap width spacing pitch offset
+add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -14,6 +14,10 @@ foreach vt {L R SL} {
   lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 set extraction_rules  $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Via resistance in ohms a cut, which extraction reads from the technology
+# layers. The platform's RC script gives the same values in kilohms.
+set via_resistances   {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
 set static_test_ports {test_mode scan_en}
 
 # Extraction after routing read up to 2 ps over the 40 ps clock slew limit
@@ -25,9 +29,12 @@ set clock_slew_target 36.0
 # ----------------------------------------------------------------------------
 
 # Each corner takes its own cell libraries. The SRAMs have a typical view
-# only, which serves both.
+# only, which serves every corner.
 proc read_corner_stage {odb corners} {
   array set lib_files [list slow $::env(LIB_FILES) fast $::env(FAST_LIB_FILES)]
+  if {[info exists ::env(TYPICAL_LIB_FILES)]} {
+    set lib_files(typical) $::env(TYPICAL_LIB_FILES)
+  }
 
   define_corners {*}$corners
   foreach lef $::env(LEF_FILES) {
@@ -40,9 +47,9 @@ proc read_corner_stage {odb corners} {
   }
   read_db $odb
 
-  # A session of the fast corner alone takes that corner's derates.
-  if {$corners eq "fast"} {
-    set ::env(SIGNOFF_ROLE) fast
+  # A session of one corner other than the slow one takes its derates.
+  if {$corners in {typical fast}} {
+    set ::env(SIGNOFF_ROLE) $corners
   }
   read_constraints
 

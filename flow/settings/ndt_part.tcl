@@ -7,10 +7,14 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# An empty core size is derived from the netlist at the target utilization.
-# Repair at placement grew the cell area of the scan netlist by 1.38 times,
-# mostly in buffers for the 60 ps transition limit.
-set core_size          {}
+# The outline is frozen with the RTL. It was set from the first routed
+# partition (run R05): 15,084.7 um2 of cells, 246.9 um2 of taps and
+# 18,258.2 um2 of macros, 33,589.8 um2 in all, over 0.66 ask for
+# 50,893.6 um2, which at 1.4:1 is 266.93 x 190.66 um, snapped down to the
+# site width (0.054 um) and the row height (0.270 um): 4943 sites by 706
+# rows, 66.02% for that content. An empty core size would derive it from
+# the netlist at the target utilization, with the growth below.
+set core_size          {266.922 190.620}
 set trial_core_size    {242.0 173.0}
 set target_utilization 0.66
 set cell_growth        1.40
@@ -69,13 +73,20 @@ set pin_groups {
 # Power grid
 # ----------------------------------------------------------------------------
 
-# Straps: width, spacing, pitch and offset in um
+# Straps: width, spacing, pitch and offset in um. The M8 pairs repeat every
+# 5.4 um, so the top's M9 straps join 34 pin shapes of VDD and 35 of VSS.
+# M5 at 2.7 um keeps the rails of cells beside the SRAMs short, and the
+# SRAMs get M5 straps of their own every 1.08 um.
 set rail_width         0.018
-set m5_strap           {0.120 0.072 5.400 0.300}
-set m6_strap           {0.288 0.096 5.400 0.513}
-set m7_strap           {0.544 0.256 10.800 1.000}
-set m8_strap           {1.600 1.000 16.200 2.000}
-set via_cut_pitch      0.078
+set m5_strap           {0.120 0.072  2.700 0.300}
+set m6_strap           {0.288 0.096  5.400 0.513}
+set m7_strap           {0.544 0.256  5.400 1.000}
+set m8_strap           {1.600 1.000  5.400 2.000}
+set macro_m5_strap     {0.120 0.072  1.080 0.540}
+
+# Cut pitches of the M6 to M7 and M7 to M8 vias, for 46 nm between cuts
+set v6_cut_pitch       0.078
+set v7_cut_pitch       0.078
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -91,6 +102,13 @@ set place_density      0.70
 
 # Registers on port paths must lie within 30 ps of the mean clock arrival.
 set clock_tree_skew      30.0
+
+# The tree is built from SLVT buffers, which keep the insertion delay that
+# the top balances against near 300 ps at SS.
+set clock_tree_buffers {
+  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
 
 # Routing added up to 10 ps to the slew at the leaves, so the tree aims at
 # 28 ps, well below the 40 ps limit. An SRAM clock pin (25 fF) took 84 ps
