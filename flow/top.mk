@@ -1,6 +1,6 @@
 # ============================================================================
 # top.mk
-# Top-level stage hooks and the placed-design check
+# Top-level stages, their hooks and the placed-design check
 # ============================================================================
 
 .PHONY: check-layout test-check-layout
@@ -19,6 +19,44 @@ PART_ABSTRACT := $(BUILD)/ndt_part/abstract/ndt_part.lef
 ifeq ($(LEVEL),ndt_top)
 $(PART_ABSTRACT): FORCE
 	$(MAKE) --no-print-directory abstract LEVEL=ndt_part THREADS=$(THREADS)
+endif
+
+# ----------------------------------------------------------------------------
+# Top clock tree, routing, ECO and finish
+# ----------------------------------------------------------------------------
+
+CTS_TCL_ndt_top          := flow/top/cts.tcl
+GLOBAL_ROUTE_TCL_ndt_top := flow/top/global_route.tcl
+DETAIL_ROUTE_TCL_ndt_top := flow/top/detail_route.tcl
+ECO_TCL_ndt_top          := flow/top/eco.tcl
+FINISH_TCL_ndt_top       := flow/top/finish.tcl
+ROUTE_SETTINGS_ndt_top   := flow/top/route_settings.tcl
+
+# The partition's own layout goes into the top's GDS beside the cells.
+PART_GDS := $(BUILD)/ndt_part/final/ndt_part.gds
+
+ifeq ($(LEVEL),ndt_top)
+.PHONY: eco
+
+cts_INPUTS          += $(ROUTE_SETTINGS_ndt_top)
+global_route_INPUTS += $(ROUTE_SETTINGS_ndt_top)
+detail_route_INPUTS += $(ROUTE_SETTINGS_ndt_top)
+eco_INPUTS           = $(STAMPS)/detail_route.sha $(POST_PLACE_COMMON) $(ROUTE_SETTINGS_ndt_top) $(ECO_TCL_ndt_top)
+eco_WORDS            = $(POST_PLACE_WORDS)
+
+# Finish takes the ECO's database in place of the detailed route's.
+finish_INPUTS       += $(STAMPS)/eco.sha $(ROUTE_SETTINGS_ndt_top)
+
+$(LEVEL_DIR)/7_3_eco.odb: $(STAMPS)/eco.sha $(LEVEL_DIR)/7_2_detail_route.odb
+	$(call layout,eco,$(ECO_TCL_ndt_top),$(FLOW_SDC_MODE))
+	@cat $(REPORTS)/eco.rpt
+
+$(FINAL_DEF): $(LEVEL_DIR)/7_3_eco.odb
+
+GDS_FILES += $(PART_GDS)
+$(FINAL_GDS): $(PART_GDS)
+
+eco: $(LEVEL_DIR)/7_3_eco.odb
 endif
 
 # ----------------------------------------------------------------------------
