@@ -72,11 +72,12 @@ scan-shift:
 # Two copies are broken with sed. In the partition the scan input of the
 # first scan flop is left open. In the top the data and scan inputs of the
 # first scan flop are swapped. Each must fail the chain that holds the flop.
-# A third copy turns the input buffer of partition chain 0 into an inverter,
-# and must pass with that chain's polarity inverted.
+# A third copy turns the cell on scan_in[0] of the partition from an inverter
+# into a buffer or back, and must pass with chain 0, true in the netlist,
+# seen inverted.
 SCAN_BAD_DIR := $(SCAN_DIR)/bad
 SCAN_CUT     := 0,/\.SI(/s/\.SI([^)]*)/.SI()/
-SCAN_INVERT  := s/^ *BUF[^ ]* \([^ ]* (\.A(scan_in\[0\]),\)/ INVx1_ASAP7_75t_R \1/
+SCAN_INVERT  := s/^ *INV[^ ]* \([^ ]* (\.A(scan_in\[0\]),\)/ BUFx2_ASAP7_75t_R \1/;t;s/^ *BUF[^ ]* \([^ ]* (\.A(scan_in\[0\]),\)/ INVx1_ASAP7_75t_R \1/
 SCAN_SWAP    := /^ *SDFH/{:a;N;/;/!ba;s/\.D(/.@(/;s/\.SI(/.D(/;s/\.@(/.SI(/;:b;n;bb}
 
 # $(call scan_expect_fail,case folder,what was broken)
@@ -98,7 +99,7 @@ test-scan-shift:
 	@! cmp -s $(SCAN_PART_NETLIST) $(SCAN_BAD_DIR)/ndt_part_cut.v || { echo "FAIL no scan input found to cut"; exit 1; }
 	@! cmp -s $(SCAN_TOP_NETLIST) $(SCAN_BAD_DIR)/ndt_top_swap.v || { echo "FAIL no scan flop found to swap"; exit 1; }
 	@sed '$(SCAN_INVERT)' $(SCAN_PART_NETLIST) > $(SCAN_BAD_DIR)/ndt_part_invert.v
-	@! cmp -s $(SCAN_PART_NETLIST) $(SCAN_BAD_DIR)/ndt_part_invert.v || { echo "FAIL no buffer on scan_in[0]"; exit 1; }
+	@! cmp -s $(SCAN_PART_NETLIST) $(SCAN_BAD_DIR)/ndt_part_invert.v || { echo "FAIL no buffer or inverter on scan_in[0]"; exit 1; }
 	@$(call scan_run,$(SCAN_BAD_DIR)/cut,$(SCAN_BAD_DIR)/cut/scan_shift.rpt,ndt_part,\
 	  --chains-report $(SCAN_PART_CHAINS),partition netlist with one scan input cut,\
 	  $(SCAN_BAD_DIR)/ndt_part_cut.v); echo $$? > $(SCAN_BAD_DIR)/cut.status

@@ -240,30 +240,33 @@ def index_loads(modules):
                         module.drivers[net] = (instance, sub_pin)
 
 
-def shift_value(module, net, depth=0):
+def shift_value(module, net):
     # Value of a net in shift mode, where it follows scan_en, test_mode or a
-    # tie through buffers and inverters, else None.
-    if net in SHIFT_PORTS and module.ports.get(net) == "input":
-        return SHIFT_PORTS[net]
-    if net in ("const:1'b1", "const:1'h1"):
-        return 1
-    if net in ("const:1'b0", "const:1'h0"):
-        return 0
-    driver = module.drivers.get(net)
-    if driver is None or depth > 64:
-        return None
-    instance, _ = driver
-    kind = cell_kind(instance.cell)
-    if kind == "high":
-        return 1
-    if kind == "low":
-        return 0
-    if kind in ("buffer", "inverter"):
-        value = shift_value(module, instance.pins.get("A"), depth + 1)
-        if value is None:
+    # tie through buffers and inverters, else None. The walk is iterative,
+    # since repair left chains of more than 64 buffers on scan_en.
+    inverted = 0
+    seen = set()
+    while True:
+        if net in SHIFT_PORTS and module.ports.get(net) == "input":
+            return SHIFT_PORTS[net] ^ inverted
+        if net in ("const:1'b1", "const:1'h1"):
+            return 1 ^ inverted
+        if net in ("const:1'b0", "const:1'h0"):
+            return 0 ^ inverted
+        driver = module.drivers.get(net)
+        if driver is None or net in seen:
             return None
-        return value ^ (kind == "inverter")
-    return None
+        seen.add(net)
+        instance, _ = driver
+        kind = cell_kind(instance.cell)
+        if kind == "high":
+            return 1 ^ inverted
+        if kind == "low":
+            return 0 ^ inverted
+        if kind not in ("buffer", "inverter"):
+            return None
+        inverted ^= kind == "inverter"
+        net = instance.pins.get("A")
 
 
 def gate_passes(module, instance, pin):
