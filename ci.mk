@@ -6,7 +6,7 @@
 .PHONY: ci ci-function ci-tests ci-layout ci-early
 
 CI_DIR     := $(BUILD)/ci
-CI_THREADS := 4
+CI_THREADS := 8
 comma      := ,
 
 # $(call signoff_check,config,options,out): one sign-off run whose last line
@@ -36,6 +36,7 @@ ci-tests:
 	python3 model/test_model.py
 	tclsh tests/auto/run.tcl
 	sh tests/latency/run.sh
+	$(MAKE) --no-print-directory reset-xprop test-xprop
 
 # ----------------------------------------------------------------------------
 # Layout at full size, both levels, and the placed-design check
@@ -45,6 +46,8 @@ ci-layout:
 	$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(CI_THREADS) place-report image abstract check-layout
 	$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(CI_THREADS) test-check-layout
 	$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(CI_THREADS) place-report image check-layout
+	$(MAKE) --no-print-directory check-bump-sources test-bump-sources
+	$(MAKE) --no-print-directory scan-shift test-scan-shift
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on the placed layouts

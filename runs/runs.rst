@@ -153,3 +153,25 @@ Area is the placed standard-cell area without taps and macros.
      - not routed
      - 15,221.7
      - ``r08_top_placed_closure.rst``
+   * - R09
+     - 031824b to fedc364
+     - ndt_top
+     - clock tree; global route stopped (70 overflow markers)
+     - +49.2 placed, -7.0 at the tree
+     - 0.0 placed
+     - -41.7 (tree stage)
+     - 70
+     - not routed
+     - 15,273.5 (placed)
+     - ``r09_frozen_outline.rst``
+   * - R10
+     - 031824b
+     - ndt_part
+     - routed, frozen outline; whole sign-off run (drc, lvs without GDS)
+     - +12.3 (global route)
+     - 0.0
+     - +8.8 (global route)
+     - 0
+     - 0
+     - 15,069 (sign-off figure)
+     - ``r09_frozen_outline.rst``
