@@ -46,6 +46,7 @@ ci-layout:
 	$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(CI_THREADS) place-report image abstract check-layout
 	$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(CI_THREADS) test-check-layout
 	$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(CI_THREADS) place-report image check-layout
+	$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(CI_THREADS) test-check-layout
 	$(MAKE) --no-print-directory check-bump-sources test-bump-sources
 	$(MAKE) --no-print-directory scan-shift test-scan-shift
 

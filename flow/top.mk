@@ -112,6 +112,12 @@ EDIT_KEEP_OUT := 'NR == FNR { if (!at && / (ndt_part|fake[a-z0-9_]*) \+ FIXED / 
     sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \)/, at); sub(/\+ FIXED/, "+ PLACED"); done = 1 } \
   {print}'
 
+# The north-west partition moved 2 um west, which widens the vertical
+# channel by as much
+EDIT_CHANNEL := '/^ *- u_part0 ndt_part / && match($$0, /\( -?[0-9]+ /) { \
+    x = substr($$0, RSTART + 2, RLENGTH - 3) - 2000; sub(/\( -?[0-9]+ /, "( " x " "); done = 1 } \
+  {print}'
+
 # First scan input taken off its chain
 EDIT_SCAN := '/^NETS/ {inside = 1} \
   inside && !done && / SI \)/ { sub(/\( [^ ]+ SI \)/, ""); done = 1 } \
@@ -124,11 +130,13 @@ test-check-layout: | $(LEVEL_DIR)/5_3_place.odb
 	awk $(EDIT_PIN) $$def > $$out/pin.def; \
 	awk $(EDIT_KEEP_OUT) $$def $$def > $$out/keep_out.def; \
 	awk $(EDIT_SCAN) $$def > $$out/scan.def; \
+	awk $(EDIT_CHANNEL) $$def > $$out/channel.def; \
 	{ cat $$settings; echo "set signal_layers M2-M9"; } > $$out/layers.tcl; \
 	( $(call check_layout,$$def,$$settings,$$out/base.rpt) ); \
 	failed=0; \
 	for case in "facing.def macro_facing" "pin.def pin_sides" "keep_out.def keep_out" \
-	            "scan.def scan_chains" "layers.tcl routing_layers" "missing.def layout"; do \
+	            "scan.def scan_chains" "layers.tcl routing_layers" "missing.def layout" \
+	            $(if $(filter ndt_top,$(LEVEL)),"channel.def channels"); do \
 	  set -- $$case; file=$$out/$$1; item=$$2; \
 	  case $$1 in \
 	    *.tcl) check_def=$$def; check_settings=$$file ;; \

@@ -7,6 +7,7 @@
 # Rules
 # ----------------------------------------------------------------------------
 
+# Channels between the top's partitions are at most 10 um wide.
 # Utilization is cells, taps and macros over the core. The partition's band
 # is the 66% target with four points either way. The top has no target of
 # its own, so its cells over its rows are held to the placement density.
@@ -18,6 +19,7 @@ set rules(ndt_part) {
   pair_gap          {8.0 40.0}
   open_depth        {}
   pin_sides         {* S}
+  channel_max       {}
 }
 set rules(ndt_top) {
   utilization_band  {}
@@ -26,6 +28,7 @@ set rules(ndt_top) {
   facing            open
   pair_gap          {8.0 12.0}
   open_depth        10.0
+  channel_max       10.0
   pin_sides {
     pt_*        W
     rec_*       E
@@ -194,11 +197,15 @@ if {[llength $band] == 2} {
 # ----------------------------------------------------------------------------
 
 # Every standard cell, taps included, stays at least macro_halo from every
-# macro edge.
-set halo [expr {round($macro_halo * $dbu)}]
+# SRAM edge, and partition_halo, where the settings give one, from every
+# partition edge.
 set crossings 0
 set first {}
 foreach macro $macros {
+  set halo [expr {round($macro_halo * $dbu)}]
+  if {[[$macro getMaster] getName] eq "ndt_part" && [info exists partition_halo]} {
+    set halo [expr {round($partition_halo * $dbu)}]
+  }
   set box [$macro getBBox]
   set x0 [expr {[$box xMin] - $halo}]
   set y0 [expr {[$box yMin] - $halo}]
@@ -230,9 +237,67 @@ foreach a $macros {
     }
   }
 }
+set halos [format %.2f $macro_halo]
+if {[info exists partition_halo]} {
+  append halos [format " (partitions %.2f)" $partition_halo]
+}
 result keep_out [expr {$macro_halo > 0 && $crossings == 0 && $overlaps == 0}] \
-  [format "%d cells inside %.2f um of %d macros, %d macro overlaps%s" \
-     $crossings $macro_halo [llength $macros] $overlaps [expr {$first eq "" ? "" : " ($first)"}]]
+  [format "%d cells inside %s um of %d macros, %d macro overlaps%s" \
+     $crossings $halos [llength $macros] $overlaps [expr {$first eq "" ? "" : " ($first)"}]]
+
+# ----------------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------------
+
+# Each partition's nearest neighbour to the east and to the north, among the
+# partitions whose span overlaps its own, leaves a channel no wider than the
+# limit. A 2 x 2 array has four such channels.
+set channel_max [dict get $rule channel_max]
+if {$channel_max ne ""} {
+  set partitions {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "ndt_part"} {
+      lappend partitions $inst
+    }
+  }
+  set widths {}
+  foreach a $partitions {
+    set p [$a getBBox]
+    foreach side {E N} {
+      set gap {}
+      foreach b $partitions {
+        if {$b eq $a} {
+          continue
+        }
+        set q [$b getBBox]
+        if {$side eq "E" && [$q yMax] > [$p yMin] && [$q yMin] < [$p yMax] && [$q xMin] >= [$p xMax]} {
+          set here [um [expr {[$q xMin] - [$p xMax]}]]
+        } elseif {$side eq "N" && [$q xMax] > [$p xMin] && [$q xMin] < [$p xMax] && [$q yMin] >= [$p yMax]} {
+          set here [um [expr {[$q yMin] - [$p yMax]}]]
+        } else {
+          continue
+        }
+        if {$gap eq "" || $here < $gap} {
+          set gap $here
+        }
+      }
+      if {$gap ne ""} {
+        lappend widths [list [$a getName] $side $gap]
+      }
+    }
+  }
+  set widest {}
+  foreach entry $widths {
+    if {$widest eq "" || [lindex $entry 2] > [lindex $widest 2]} {
+      set widest $entry
+    }
+  }
+  set good [expr {[llength $partitions] == 4 && [llength $widths] == 4
+                  && [lindex $widest 2] <= $channel_max}]
+  result channels $good [format "%d channels between %d partitions, widest %s um (%s %s), at most %.1f" \
+    [llength $widths] [llength $partitions] [expr {$widest eq "" ? "none" : [format %.3f [lindex $widest 2]]}] \
+    [lindex $widest 0] [lindex $widest 1] $channel_max]
+}
 
 # ----------------------------------------------------------------------------
 # Pin sides

@@ -41,6 +41,12 @@ set clock_layers       M4-M7
 set place_density      0.70
 set macro_halo         2.0
 
+# Cells may stand closer to a partition than to an SRAM, whose pins face
+# the logic. With the SRAMs' 2 um on both sides, 6 of the channel's 10 um
+# held rows, the pipe windows filled them, and repair buffers heaped into
+# the gaps between windows, where global route overflowed (run R11c).
+set partition_halo     0.54
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/settings/common.tcl
 source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 source $::env(FLOW_DIR)/settings/corners.tcl
 
@@ -70,7 +71,8 @@ foreach inst [$block getInsts] {
 }
 
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_tree_skew -max_slew $clock_tree_slew -apply_ndr $clock_tree_ndr
+clock_tree_synthesis -max_skew $clock_tree_skew -max_slew $clock_tree_slew -apply_ndr $clock_tree_ndr \
+  -buf_list $clock_tree_buffers
 
 foreach inst $clock_gates {
   $inst setPlacementStatus PLACED
@@ -172,6 +174,7 @@ foreach entry $macro_clocks {
 }
 
 global_connect
+join_load_groups
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -249,9 +252,9 @@ proc feeds_tree_only {net} {
 # Each partition clock pin gets a leaf buffer of its own beside the pin.
 # The leaf is fed from the tree net nearest the pin that arrives at least
 # one leaf delay ahead of the target, and clock buffers are added in front
-# of the pin while it comes earlier than the target less the tolerance.
-# The pins are balanced at the slow corner, and the fast corner's offset is
-# reported beside it.
+# of the pin while the mean of its offsets from the target at SS and at FF
+# is below the tolerance. A delay buffer adds about 15 ps to that mean, so
+# it ends within the tolerance of zero.
 set views [partition_views]
 foreach corner {slow fast} {
   lassign [dict get $views $corner] pin_load insertion($corner)
@@ -260,7 +263,13 @@ foreach corner {slow fast} {
   puts [format "%s: partition insertion delay %.1f ps, register mean %.1f ps, target at the pins %.1f ps" \
     $corner $insertion($corner) $mean($corner) $target($corner)]
 }
-set partition_target $target(slow)
+
+# Offset of a pin from the target at each corner, and their mean
+proc pin_offsets {pin} {
+  set slow [expr {[clock_arrival $pin slow] - $::target(slow)}]
+  set fast [expr {[clock_arrival $pin fast] - $::target(fast)}]
+  return [list $slow $fast [expr {($slow + $fast) / 2.0}]]
+}
 
 set leaf_delay 20.0
 set partition_log {}
@@ -300,8 +309,8 @@ foreach entry $partition_clocks {
       continue
     }
     set output [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
-    set arrival [clock_arrival $output slow]
-    if {$arrival <= $partition_target - $leaf_delay && $arrival > $best_arrival} {
+    set arrival [expr {([clock_arrival $output slow] - $target(slow) + [clock_arrival $output fast] - $target(fast)) / 2.0}]
+    if {$arrival <= -$leaf_delay && ($best eq $root || $arrival > $best_arrival)} {
       set best $net
       set best_arrival $arrival
     }
@@ -329,9 +338,9 @@ foreach entry $partition_clocks {
   estimate_parasitics -placement
 
   set pin [get_pins $inst_name/$partition_clock_pin]
-  set before [clock_arrival $pin slow]
+  set before [lindex [pin_offsets $pin] 2]
   set added 0
-  while {[clock_arrival $pin slow] < $partition_target - $partition_latency_tolerance && $added < $partition_delay_limit} {
+  while {[lindex [pin_offsets $pin] 2] < -$partition_latency_tolerance && $added < $partition_delay_limit} {
     insert_buffer -buffer_cell $partition_delay_buffer -load_pins [list [get_full_name [get_pins $name/A]]] \
       -buffer_name partition_clock_delay -net_name partition_clock_delay_net
     incr added
@@ -339,10 +348,9 @@ foreach entry $partition_clocks {
     detailed_placement
     estimate_parasitics -placement
   }
-  set after [clock_arrival $pin slow]
-  set fast_offset [expr {[clock_arrival $pin fast] - $target(fast)}]
+  lassign [pin_offsets $pin] slow_offset fast_offset after
   lappend partition_log [format "%-12s %-36s %9.1f %9.1f %9.1f %9.1f %7d" $inst_name [$best getName] \
-    $before $after [expr {$after - $target(slow)}] $fast_offset $added]
+    $before $after $slow_offset $fast_offset $added]
   incr partition_index
 }
 
@@ -357,7 +365,7 @@ foreach corner {slow fast} {
   puts $channel [format "%-40s %10.1f" "target at the pins ps ($corner)" $target($corner)]
 }
 puts $channel ""
-puts $channel [format "%-12s %-36s %9s %9s %9s %9s %7s" pin feed before after offset "fast off" buffers]
+puts $channel [format "%-12s %-36s %9s %9s %9s %9s %7s" pin feed "mean bef" "mean aft" "SS off" "FF off" buffers]
 puts $channel [join $partition_log \n]
 close $channel
 
@@ -380,6 +388,7 @@ lassign [slack_figures min] unrepaired_hold_wns unrepaired_hold_tns
 
 repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 repair_timing -hold -hold_margin $hold_margin
+join_load_groups
 detailed_placement
 check_placement -verbose
 
@@ -392,16 +401,21 @@ report_checks -path_delay max -group_path_count 20 > $reports/cts_paths.rpt
 report_checks -path_delay min -group_path_count 20 > $reports/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.rpt
 
-# Clock pin slew at each corner, worst over the register and macro pins
+# Clock pin slew at each corner, worst over the register and macro pins,
+# with the pin that has it
 proc clock_pin_slew {corner} {
   set worst 0.0
+  set worst_pin none
   foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "is_macro"] -filter "is_clock"]] {
     with_output_to_variable text [list report_slews -scenes $corner -digits 2 $pin]
     foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
-      set worst [expr {max($worst, $value)}]
+      if {$value > $worst} {
+        set worst $value
+        set worst_pin [get_full_name $pin]
+      }
     }
   }
-  return $worst
+  return [list $worst $worst_pin]
 }
 
 set figures [list \
@@ -419,7 +433,10 @@ lappend figures "setup wns ps" $setup_wns "setup tns ps" $setup_tns "hold wns ps
 foreach corner {slow fast} {
   report_clock_latency -scene $corner -include_internal_latency > $reports/cts_latency_$corner.rpt
   report_clock_skew -scene $corner -include_internal_latency > $reports/cts_skew_$corner.rpt
-  lappend figures "clock pin slew ps ($corner)" [clock_pin_slew $corner]
+  lassign [clock_pin_slew $corner] slew slew_pin
+  lappend figures "clock pin slew ps ($corner)" $slew
+  puts "worst clock pin slew at $corner: $slew ps at $slew_pin"
+  set worst_slew_pin($corner) $slew_pin
 }
 
 write_figures $reports/cts.rpt $figures

@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/settings/common.tcl
 source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 source $::env(FLOW_DIR)/settings/corners.tcl
 
@@ -82,6 +83,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin {*}$::env(REPAIR_TIMING_ARGS)
   repair_timing -hold -hold_margin $eco_hold_margin
+  join_load_groups
 
   # Unchanged cells are locked for legalization, so that only new and
   # resized cells move, and set free again after it.

@@ -27,6 +27,10 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
 # Centre of the signal pins of a master whose names match the pattern, in
 # microns from the master's origin.
 proc pin_centre {master {pattern *}} {
@@ -172,9 +176,11 @@ foreach side {west east} {
 set core_x0   [snap $die_margin $x_grid]
 set core_y0   [snap $die_margin $y_grid]
 set column_x0 [expr {$core_x0 + [snap_up $strip(west) $x_grid]}]
-set column_x1 [expr {$column_x0 + [snap_up [expr {$part_width + $channel_width}] $x_grid]}]
+# Channels are at most channel_width wide, so the second column and row
+# snap down onto the grid.
+set column_x1 [expr {$column_x0 + [snap_down [expr {$part_width + $channel_width}] $x_grid]}]
 set row_y0    $core_y0
-set row_y1    [expr {$row_y0 + [snap_up [expr {$part_height + $channel_width}] $y_grid]}]
+set row_y1    [expr {$row_y0 + [snap_down [expr {$part_height + $channel_width}] $y_grid]}]
 set array_right [expr {$column_x1 + $part_width}]
 set array_top  [expr {$row_y1 + $part_height}]
 set core_x1   [snap_up [expr {$array_right + $strip(east)}] $x_grid]
@@ -290,13 +296,63 @@ foreach inst $stages {
 # Rows and taps
 # ----------------------------------------------------------------------------
 
-# Rows are cut back around every macro by the keep-out, so no cell can be
-# placed against a partition edge or an SRAM pin row.
+# Rows are cut back around every macro by its keep-out, so no cell can be
+# placed against a partition edge or an SRAM pin row. The SRAMs' wider
+# keep-out is cut first, and the tap step cuts the partitions' own.
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+proc cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_x0 [ord::dbu_to_microns [$row_box xMin]]
+    set row_x1 [ord::dbu_to_microns [$row_box xMax]]
+    set row_y0 [ord::dbu_to_microns [$row_box yMin]]
+    set row_y1 [ord::dbu_to_microns [$row_box yMax]]
+    if {$row_y1 <= $y0 || $row_y0 >= $y1 || $row_x1 <= $x0 || $row_x0 >= $x1} {
+      continue
+    }
+    set site   [$row getSite]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set pieces [list [list $row_x0 [expr {$row_x0 + floor(($x0 - $row_x0) / $::site_width) * $::site_width}]] \
+                     [list [expr {$row_x0 + ceil(($x1 - $row_x0) / $::site_width) * $::site_width}] $row_x1]]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach piece $pieces {
+      lassign $piece piece_x0 piece_x1
+      set sites [expr {int(round(($piece_x1 - $piece_x0) / $::site_width))}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$part $site [ord::microns_to_dbu $piece_x0] \
+          [ord::microns_to_dbu $row_y0] $orient HORIZONTAL $sites [$site getWidth]
+        incr part
+      }
+    }
+  }
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "ndt_part"} {
+    continue
+  }
+  set box [$inst getBBox]
+  cut_rows [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}] \
+           [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}] \
+           [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] \
+           [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]
+}
+
+# Every wire between the array and the east strip passes the last stretch
+# of the horizontal channel. Repair buffers of the drain links heaped there
+# (about 500, run R11e), and their short nets took the tracks that the
+# links need, so that stretch holds no rows.
+cut_rows [expr {$array_x1 - $mouth_keepout}] $channel_y0 [expr {$array_x1 + $macro_halo}] $channel_y1
+
 tapcell -distance $tap_distance \
   -tapcell_master $tap_master \
   -endcap_master  $tap_master \
-  -halo_width_x   $macro_halo \
-  -halo_width_y   $macro_halo
+  -halo_width_x   $partition_halo \
+  -halo_width_y   $partition_halo
 
 # ----------------------------------------------------------------------------
 # Report

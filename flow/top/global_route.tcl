@@ -5,6 +5,7 @@
 
 source $::env(FLOW_DIR)/settings/common.tcl
 source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/top/route_settings.tcl
 source $::env(FLOW_DIR)/settings/corners.tcl
 
@@ -58,6 +59,7 @@ lassign [slack_figures min] routed_hold_wns routed_hold_tns
 global_route -start_incremental
 repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 repair_timing -hold -hold_margin $global_route_hold_margin
+join_load_groups
 detailed_placement
 check_placement -verbose
 route_or_stop -end_incremental

@@ -51,7 +51,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $top_via_cut_pitch $
 # Each partition's supply pins are its own M8 straps. The M9 straps above
 # them are joined by vias alone.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells ndt_part \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch [list $top_via_cut_pitch $top_via_cut_pitch]
 
 # ----------------------------------------------------------------------------

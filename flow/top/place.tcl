@@ -126,6 +126,7 @@ puts "test enables joined: $joined"
 
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+join_load_groups
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -144,6 +145,7 @@ repair_timing -setup {*}$::env(REPAIR_TIMING_ARGS)
 # Legal placement
 # ----------------------------------------------------------------------------
 
+join_load_groups
 detailed_placement
 check_placement -verbose
 

@@ -25,18 +25,30 @@ set clock_tree_slew      28.0
 # channels that cost the global route 180 overflow markers at the east
 # mouth of the horizontal channel. Only the root nets keep the rule.
 set clock_tree_ndr       root_only
+
+# The top's tree is built from the SLVT buffers of the partition's tree, so
+# that both trees scale alike from SS to FF. Left to pick its own cells the
+# builder took slower families: the registers' mean arrival was 1.78 times
+# longer at SS than at FF, against 1.42 for the partition's insertion delay,
+# and pins balanced at SS came 42 to 62 ps late at FF (run R09).
+set clock_tree_buffers {
+  BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
 set macro_clock_pins     {clk wclk rclk}
 set macro_clock_buffer   BUFx16f_ASAP7_75t_L
 set macro_clock_inverter INVx13_ASAP7_75t_L
 
 # The partitions carry their own trees. Each clk_core pin is balanced
 # against the mean arrival at the top's registers, less the insertion delay
-# that the partition's timing view gives, to within this tolerance (ps).
+# that the partition's timing view gives. The offsets from that target at
+# SS and at FF are balanced about zero: their mean is brought within this
+# tolerance (ps), so that neither corner carries the whole difference.
 set partition_master     ndt_part
 set partition_clock_pin  clk_core
 set partition_latency_tolerance 10.0
-set partition_clock_buffer BUFx24_ASAP7_75t_L
-set partition_delay_buffer BUFx4f_ASAP7_75t_L
+set partition_clock_buffer BUFx24_ASAP7_75t_SL
+set partition_delay_buffer BUFx4f_ASAP7_75t_SL
 set partition_delay_limit  16
 set partition_tap_reach    100.0
 

@@ -19,6 +19,7 @@ set west_units         {g_link* u_axis_in.* u_quant.* u_hash.* u_frame.*}
 set east_units         {u_final.* u_collect.* u_stage.* u_csr.*}
 set west_macros        {fakeregfile_64x64}
 set channel_width      10.0
+set mouth_keepout      12.0
 set pin_window         20.0
 
 # ----------------------------------------------------------------------------
@@ -64,3 +65,126 @@ set m8_strap           {1.600 1.200 10.800 2.000}
 set m9_strap           {1.600 1.200 10.800 3.000}
 set via_cut_pitch      0.078
 set top_via_cut_pitch  0.114
+
+# ----------------------------------------------------------------------------
+# Placement groups
+# ----------------------------------------------------------------------------
+
+# Buffers and inverters that the tree builder and repair add join no group,
+# and the legalizer keeps every cell outside a group out of its region.
+# They were set down in the nearest free rows: leaf buffers of the
+# collector's gated clocks in the channel west of its region, so that each
+# clock net crossed the channel mouth twice (94 nets, run R11a), and the
+# collector's own data buffers in the mouth (about 750 cells, run R11d).
+# Before each legalization, such a cell joins a group when everything it
+# serves lies in that group: for the clock network, every load; for data,
+# the first driver and every last load through other such cells. A data
+# cell that only its loads tie to a group stays out: joined in placement,
+# an inverter at the far end of a 400 um net was drawn into its loads'
+# window with the net unbuffered before it (-105.7 ps, run R11b).
+proc free_buffer {inst} {
+  if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  foreach pattern {BUF* HB* INV* CKINV*} {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc buffer_net {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Group of the first driver upstream of a free buffer, or NULL
+proc source_group {inst} {
+  set seen 0
+  while {$seen < 64} {
+    set net [buffer_net $inst in]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return NULL
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {![free_buffer $driver]} {
+      return [$driver getGroup]
+    }
+    set inst $driver
+    incr seen
+  }
+  return NULL
+}
+
+# Groups of the last loads downstream of a free buffer, NULL among them for
+# a load in no group or a port
+proc sink_groups {inst {depth 0}} {
+  set net [buffer_net $inst out]
+  if {$net eq "NULL" || $depth > 64} {
+    return NULL
+  }
+  set groups {}
+  if {[llength [$net getBTerms]]} {
+    lappend groups NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[free_buffer $load]} {
+      set groups [concat $groups [sink_groups $load [expr {$depth + 1}]]]
+    } else {
+      lappend groups [$load getGroup]
+    }
+  }
+  return [lsort -unique $groups]
+}
+
+proc join_load_groups {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![free_buffer $inst]} {
+        continue
+      }
+      set net [buffer_net $inst out]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set sinks [sink_groups $inst]
+      if {[llength $sinks] != 1 || [lindex $sinks 0] eq "NULL"} {
+        continue
+      }
+      set group [lindex $sinks 0]
+      if {[$net getSigType] ne "CLOCK" && [source_group $inst] ne $group} {
+        continue
+      }
+      $group addInst $inst
+      incr joined
+      set changed 1
+    }
+  }
+  puts "buffers joined to their groups: $joined"
+  return $joined
+}
