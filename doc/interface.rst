@@ -21,8 +21,8 @@ Germander-NDT specification. This document gives what is seen at the ports and r
 2. Top ports
 ============
 
-The following table lists the ports of ``ndt_top``. ``SCAN_CHAINS`` is 80 (16 top chains
-and 16 chains of each partition).
+The following table lists the ports of ``ndt_top``. ``SCAN_CHAINS`` is 100 (20 top chains
+and 20 chains of each partition).
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +169,8 @@ and 16 chains of each partition).
      - north
      - Scan chain outputs
 
-Bits 0 to 15 of ``scan_in`` and ``scan_out`` are the top's chains. Chain j of partition i
-(``u_part``\ i) is bit 16 + 16i + j. The chains are stitched in the layout, so in the RTL
+Bits 0 to 19 of ``scan_in`` and ``scan_out`` are the top's chains. Chain j of partition i
+(``u_part``\ i) is bit 20 + 20i + j. The chains are stitched in the layout, so in the RTL
 the top's ``scan_out`` bits are tied to 0 and the partition bits carry the partitions'
 ``scan_out``. The ``csr_`` ports and ``irq`` are timed against ``clk_reg``, which is the
 core clock gated by ``clk_reg_en``, so the SoC must drive and sample them in the phase of
@@ -546,7 +546,7 @@ following table, or the order is free where the table says so.
 The partition ``ndt_part`` is hardened once and placed four times. All its ports are on
 ``clk_core``, and each is registered inside the partition next to its pin. The top
 registers each of them next to the partition as well, so each side owns half the core
-period. The following table lists the ports. ``PART_SCAN_CHAINS`` is 16.
+period. The following table lists the ports. ``PART_SCAN_CHAINS`` is 20.
 
 .. list-table::
    :header-rows: 1

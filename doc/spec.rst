@@ -662,9 +662,9 @@ each port is given in the interface document, section 7.
 
 Scan uses mux-D scan flops, which the layout swaps in for the plain flops. Chains hold at
 most 1,000 flops and are stitched in placement order. Each partition has
-``PART_SCAN_CHAINS`` = 16 chains and the top ``TOP_SCAN_CHAINS`` = 16, so the top has
-``SCAN_CHAINS`` = 80 scan inputs and outputs. The partition chains are brought out one for
-one, with chain j of ``u_part``\ i on bit 16 + 16i + j. The reset synchronizer flops are
+``PART_SCAN_CHAINS`` = 20 chains and the top ``TOP_SCAN_CHAINS`` = 20, so the top has
+``SCAN_CHAINS`` = 100 scan inputs and outputs. The partition chains are brought out one for
+one, with chain j of ``u_part``\ i on bit 20 + 20i + j. The reset synchronizer flops are
 left off the chains, since in test mode the reset pins drive the reset directly. The chains
 are not stitched in the RTL, where the top's chain outputs are tied to 0.
 
@@ -690,7 +690,8 @@ utilization is the area of cells, taps and macros over the core. The trial core 
 * core area = (18,260 + 9,300) / 0.66 = 41,760 um\ :sup:`2`
 * width = sqrt(41,760 x 1.4) = 242 um, height = 242 / 1.4 = 173 um
 
-The outline is set from the first routed design at RTL freeze and never grows.
+The outline is set from the first routed design at RTL freeze and never grows. Section 12.5
+gives the derivation and the frozen figures.
 
 Each bank is a tile 168 um high. Its west column holds one data macro and the key macro
 (84 + 42 = 126 um) with their pins facing east. Its east column holds two data macros
@@ -732,14 +733,8 @@ Die         strips, array and a 5 um margin                      594 x 366
 The array is 2 x 242 + 10 = 494 um wide and 2 x 173 + 10 = 356 um high. The die is
 5 + 30 + 494 + 60 + 5 = 594 um wide and 5 + 356 + 5 = 366 um high.
 
-These are the trial sizes. The first placements derive the outline from the netlists. The
-partition core is 263.25 x 188.19 um (aspect 1.40) from its synthesized area grown by the
-measured factor of 1.40 from scan netlist to placed design, at 66%. The east strip is set by
-the east units, which hold 90% of the top's 17,984 flops and 9,194 um\ :sup:`2` of its
-synthesized area: at half density they need a square of 135.6 um, and the staging column adds
-37.25 um, so the strip is 172.9 um wide rather than 60. The die of the placed top (run R06)
-is 753.4 x 399.06 um. The outline is fixed at RTL freeze from the first routed top and never
-grows after that. The partitions are
+These are the trial sizes. The outline that replaced them is derived in section 12.5 and
+is frozen. The partitions are
 placed with ``u_part0`` north-west, ``u_part1`` north-east, ``u_part2`` south-west and
 ``u_part3`` south-east. The north row is placed R0 and the south row MX, so each partition
 has its pins on the edge that faces the horizontal channel, with the ``upd_`` pins at the
@@ -816,6 +811,52 @@ alone put 4 x (3 x 2.0 + 0.8) = 27.2 mW on each partition, which is 0.65 W/mm\ :
 its 0.0419 mm\ :sup:`2` core before any logic. The macro powers used for the analysis are
 2.0 mW per 256x128, 1.5 mW per 64x256 and 0.8 mW per 256x32 or 64x64 macro. Each level is
 checked against its share, and the block figure is the sum of the two.
+
+12.5 Frozen outline
+-------------------
+
+The outline was derived once, from the first routed partition (run R05 of the run table),
+and is frozen with the RTL (section 15). It never grows after that.
+
+The partition's core holds the area of the routed design at 66% utilization and aspect
+1.4:1, with the following figures of run R05.
+
+=================================  ==========================
+Figure                             Value
+=================================  ==========================
+cells                              15,084.7 um\ :sup:`2`
+taps                               246.9 um\ :sup:`2`
+macros                             18,258.2 um\ :sup:`2`
+content                            33,589.8 um\ :sup:`2`
+core area, content / 0.66          50,893.6 um\ :sup:`2`
+core at 1.4:1                      266.93 x 190.66 um
+core on the grid                   266.922 x 190.620 um
+=================================  ==========================
+
+The core is snapped down to the site width (0.054 um) and the row height (0.270 um), 4,943
+sites by 706 rows. The floorplan places it on the tile grid at 266.976 x 190.620 um, and a
+margin of 0.540 um on each side gives the partition outline of 268.056 x 191.700 um. The
+settings file ``flow/settings/ndt_part.tcl`` holds the same derivation.
+
+The top die follows from the partition outline, with channels of at most 10 um:
+
+* Partition corners lie on a 0.432 um grid in x and on the 0.270 um rows in y, so that the
+  partition pins land on the top's tracks. The second column and row therefore snap down
+  from a 10 um channel: the vertical channel is 9.720 um and the horizontal channel
+  9.990 um wide.
+* The array is 2 x 268.056 + 9.720 = 545.832 um wide and 2 x 191.700 + 9.990 = 393.390 um
+  high, which is also the core height.
+* The west strip is its set width of 30.0 um, since the ingress units and the four queue
+  macros need 14.1 um at the strip density.
+* The east strip holds 89.9% of the top's 18,314 flops. Their share of the synthesized
+  cell area (9,524.1 um\ :sup:`2`) at half density needs a square of 138.0 um, and the
+  staging macro column with its halo adds 37.3 um, so the strip is 175.3 um wide.
+* The core is 751.680 x 393.390 um and a 5 um margin on each side, snapped to the grids,
+  gives the die of 762.048 x 403.650 um.
+
+The floorplan stage (``flow/top/floorplan.tcl``) computes these figures from the partition's
+abstract and the netlist and writes them to its report. The placed-design check fails a
+channel over 10 um.
 
 13. Automotive view
 ===================
@@ -902,3 +943,12 @@ clock edge outside the block. The following table gives the budgets of the top.
 Each port of the partition has a flop next to its pin on both sides of the boundary. The
 partition's constraints therefore give each port half the core period (434.8 ps) of input
 or output delay, and ``rst_n`` is timed as data, because it arrives registered from the top.
+
+15. RTL freeze
+==============
+
+The RTL is frozen at commit b03d879, the last commit that changed a file under ``rtl/``. The
+frozen RTL is the one that the routed partition, the outline of section 12.5 and the whole
+sign-off runs of the run table were built from. From the freeze on, a change to a file under
+``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit
+names that reason.
