@@ -31,13 +31,17 @@ following table lists its runs and what each covers.
        stall released one packet at a time.
    * - ``test=reset_core``
      - Core reset alone in mid-traffic and mid-drain, a point and a register read
-       in the first cycle after it, and a test-mode core reset.
+       in the first cycle after it, a test-mode core reset, and the shortest core
+       reset (a pin pulse between two clock edges) cutting a stream into
+       partitions 0 and 1, followed by a burst that keeps the receiving FIFO full.
    * - ``test=reset_reg``
      - Register reset alone in mid-frame, CONFIG written during a frame and during
        finalization, an access in the first cycle after the reset.
    * - ``test=dr1``
-     - DR-1 both forms with gaps of 0, 1 and 2 cycles, and dropped points met by
-       probes of their slots (case ``dr1_window``).
+     - DR-1 both forms with gaps of 0, 1 and 2 cycles, dropped points met by
+       probes of their slots (case ``dr1_window``), and three points in every bank
+       whose windows overlap and need retries, placed in arrival order (case
+       ``probe_order``, checked against an in-bench model of the probe rules).
    * - ``test=dr2``
      - Bins cleared after reset and after a core reset in mid-frame; exact
        interrupt status with no drops.
@@ -55,7 +59,7 @@ following table lists its runs and what each covers.
      - A frame whose last beat is out of range, one whose last beat is skipped, and
        three frames at different sizes.
 
-All eleven runs take about 11 s of simulation together (``tests/bench/run.sh``).
+All eleven runs take about 8 s of simulation together (``tests/bench/run.sh``).
 
 2. Own tests
 ============
@@ -94,29 +98,42 @@ Each was seen to fail on a broken input.
 3. Mutants
 ==========
 
-The sign-off command's mutant check catches 28 of 30 mutants in the full draw and
-18 of 20 in the control draw. The four survivors were each given a directed test
-and then judged unable to change any output at the ports, for the following
-reasons.
+The sign-off command's mutant check passed in the whole partition run R12
+(``runs/r12_part_signoff.txt``) with five survivors. Two of them have since
+been given checks that fail on them, run on the mutated bench build with the
+sign-off command's own run scripts. The other three cannot change any value at
+the ports, for the reasons below. A whole mutant run with the new checks has
+not been made yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Reason
-   * - ``ndt_frame.sv``, bit 0 of the full-drop sum stuck at 1 in its zero test
-     - The test enables only the FULL_DROPS counter, which then adds a sum of zero.
-       The interrupt cause uses its own compare.
-   * - ``ndt_bank.sv``, bit 27 of a reserved key stuck at 1
-     - Flipping key bit 27 moves the hash by 0x85C3, whose partition bits are 11,
-       so the two keys never share a bank.
-   * - ``ndt_bank.sv``, probe interaction forced beyond the four-slot window
-     - A point of a far window only waits behind a replay, which changes timing
-       inside the bank but no bin.
-   * - ``ndt_bank.sv``, the write stage without reset
-     - Every reset starts the 256-cycle clear, which has priority over that stage
-       on the macro ports, and the stage reloads from a reset register one cycle
-       later.
+     - Answer
+   * - 25, ``ndt_bank.sv``, bit 0 of a constant inverted in ``replay_home_q[1]``
+     - Caught by case ``probe_order`` of ``test=dr1``: with the wrong home slot a
+       later point takes the slot of an earlier one in retry, which is dropped.
+   * - 92, ``ndt_part.sv``, ``reset_n`` stuck at 1 in the ``upd_credit`` reset
+     - Caught by the shortest core reset of ``test=reset_core``: the queue leaves
+       the reset with 17 credits and overruns the 16-entry receiving FIFO.
+   * - 15, ``ndt_drain.sv``, bit 1 of ``bank_q`` stuck at 0 in the bank select
+     - The clear of bank 2's bin also writes zeros into bank 0's bin at the same
+       slot, which the same drain pass has already cleared, and the banks are idle
+       while the drain runs.
+   * - 17, ``ndt_bank.sv``, bit 0 of a constant inverted in the in-flight table
+       reset
+     - The table's two entries keep old values for one cycle after reset, and every
+       reset starts the 256-cycle clear, during which the bank reads no entry.
+   * - 99, ``ndt_bank.sv``, ``read_done_q`` stuck at 1
+     - The result registers load in every cycle, and each value that is used is
+       loaded at the same edge as before, since the macro model holds its output
+       between reads.
+
+An earlier draw left four survivors, each judged unable to change any output:
+bit 0 of the full-drop sum in ``ndt_frame.sv`` (only a zero sum is added), bit
+27 of a reserved key in ``ndt_bank.sv`` (the two keys never share a bank), the
+probe interaction beyond the four-slot window (timing inside the bank only) and
+the write stage without reset (the clear has priority over it after reset).
 
 4. Known gaps
 =============
@@ -124,10 +141,10 @@ reasons.
 The following items are not covered or not measured:
 
 * Counter wrap at 2\ :sup:`32` is not run.
-* ``scan_out`` is not checked by the testbench; scan shift through every chain
-  is a separate simulation of the final netlist, not yet written.
+* ``scan_out`` is not checked by the testbench. Scan shift through every chain
+  is a separate simulation of the final netlists (``make scan-shift``).
 * Bank-level cycle timing is not specified at the ports, so no test holds it.
-* The four-state simulation of control outputs after reset has run only on the
-  partition unit tests and the latency test, not as its own check.
+* The new cases of ``test=dr1`` and ``test=reset_core`` have not yet run in gate
+  simulation.
 * The extra macro reads that the bank issues for every pending candidate cost
   power, which is not yet measured.

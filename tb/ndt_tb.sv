@@ -14,6 +14,8 @@ module ndt_tb;
   localparam int WATCHDOG  = 1_000_000;
   localparam int STALL     = 100_000;
   localparam int CLEAR     = 256;
+  localparam int SLOTS     = 256;
+  localparam int MIN_COUNT = 6;
 
   // ==========================================================================
   // Ports
@@ -1349,6 +1351,58 @@ module ndt_tb;
     wait_ready();
   endtask
 
+  // The shortest core reset: a pin pulse between two clock edges, which the synchronizer stretches to
+  // two cycles at the logic. The bench holds its own reset state for eight cycles, which covers them.
+  task automatic pulse_core_reset();
+    core_reset_active  = 1;
+    pt_tvalid          = 1'b0;
+    pt_in_frame        = 0;
+    rec_window         = 0;
+    rec_beat_pos       = 0;
+    rec_since_marker   = 0;
+    rec_frame_index    = 8;
+    pt_frame_index     = 8;
+    core_release_cycle = cycle;
+    rst_core_n         = 1'b0;
+    #(period_ns / 4.0);
+    rst_core_n         = 1'b1;
+    wait_core(8);
+    core_reset_active  = 0;
+  endtask
+
+  // The reset cuts a stream of repeats into one partition, whose receiving FIFO passes an entry in
+  // every cycle. A credit that outlives the reset would let the queue overrun that FIFO in the slow
+  // burst that follows, and the lost point would cost its voxel the record.
+  task automatic reset_in_stream(input int part);
+    localparam int BEATS = 400;
+    logic [15:0] hash;
+    int          ix;
+    ix = -1;
+    do begin
+      ix++;
+      hash = crc_key(voxel_key(ix, 4, 4));
+    end while (int'(hash[1:0]) != part);
+
+    begin_directed("repeat_stream", 0);
+    for (int n = 0; n < BEATS; n++) add_point(point_beat(ix, 4, 4, 0), n == BEATS - 1);
+    expect_corner_records(0);
+
+    gap_mode = 0;
+    play_begin(0);
+    fork
+      drive_points(0, point_count);
+      begin
+        wait_accepted(pt_accepted + BEATS / 2);
+        pulse_core_reset();
+      end
+    join
+    check(driver_aborted, $sformatf("the stream into partition %0d ended before the reset", part));
+    wait_ready();
+
+    build_window_burst(part, 1, 5);
+    play(0);
+  endtask
+
   // Point offered and register read in the first cycle after the release, then the case from scratch
   task automatic replay_after_core_reset();
     logic [31:0] data;
@@ -1434,6 +1488,209 @@ module ndt_tb;
     end_directed(0, 0, 0, 0, 256);
   endtask
 
+  // Records, drops and skips of a one-frame directed case whose points all lie on voxel corners and
+  // inside the index range. Each bank takes its points one at a time in arrival order, as the probe
+  // rules require.
+  task automatic expect_corner_records(input int shift);
+    localparam int BINS = 4 * BANKS * SLOTS;
+    logic [29:0] bin_key   [BINS];
+    int          bin_count [BINS];
+    logic [63:0] beat;
+    logic [29:0] key;
+    logic [15:0] hash;
+    int          window;
+    int          bin;
+    bit          placed;
+    int          skipped;
+    int          full_drops;
+    int          records;
+    for (int index = 0; index < BINS; index++) bin_count[index] = 0;
+    skipped    = 0;
+    full_drops = 0;
+    records    = 0;
+
+    for (int index = 0; index < point_count; index++) begin
+      beat = point_mem[index][63:0];
+      if (beat[60]) begin
+        skipped++;
+      end else begin
+        key    = voxel_key(int'($signed(beat[19:0])) >>> shift, int'($signed(beat[39:20])) >>> shift,
+                           int'($signed(beat[59:40])) >>> shift);
+        hash   = crc_key(key);
+        window = (int'(hash[1:0]) * BANKS + bank_of(hash, BANKS)) * SLOTS;
+        placed = 0;
+        for (int probe = 0; probe < 4 && !placed; probe++) begin
+          bin = window + (int'(hash[15:8]) + probe) % SLOTS;
+          if (bin_count[bin] == 0) begin
+            bin_key[bin] = key;
+          end
+          if (bin_key[bin] == key) begin
+            bin_count[bin]++;
+            placed = 1;
+          end
+        end
+        if (!placed) full_drops++;
+      end
+    end
+
+    // Drain order
+    for (int part = 0; part < 4; part++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          bin = (part * BANKS + bank) * SLOTS + slot;
+          if (bin_count[bin] >= MIN_COUNT) begin
+            key = bin_key[bin];
+            for (int k = 0; k < 3; k++) begin
+              add_record_beat(corner_record_beat(k, int'($signed(key[9:0])), int'($signed(key[19:10])),
+                                                 int'($signed(key[29:20])), shift));
+            end
+            records++;
+          end
+        end
+      end
+    end
+    add_marker(records);
+    end_directed(skipped, 0, full_drops, 0, records);
+  endtask
+
+  task automatic add_corner(input int ix, input int iy, input int iz, input int shift, input bit last);
+    add_point(point_beat(ix <<< shift, iy <<< shift, iz <<< shift, 0), last);
+  endtask
+
+  task automatic add_spacer(input int beats);
+    for (int n = 0; n < beats; n++) add_point(point_beat(0, 0, 0, 1), 0);
+  endtask
+
+  // Three probe windows in every bank, each starting three slots after the last. A misses at its home
+  // while B waits behind it, and B then misses three times while C, whose home is B's last slot, waits
+  // behind it. Taken in arrival order, B gets its last slot and C the one after, with no drop.
+  task automatic build_probe_order(input int shift);
+    localparam int GROUPS = 4 * BANKS;
+    localparam int KEY_Z  = 5;
+    int          count   [GROUPS * SLOTS];
+    int          found_x [GROUPS * SLOTS][2];
+    int          found_y [GROUPS * SLOTS][2];
+    int          role_x  [GROUPS][7];
+    int          role_y  [GROUPS][7];
+    int          bucket;
+    int          home;
+    logic [15:0] hash;
+    for (int index = 0; index < GROUPS * SLOTS; index++) count[index] = 0;
+
+    // Two keys for most slots of every bank
+    for (int ix = -512; ix < 512; ix++) begin
+      for (int iy = -16; iy < 16; iy++) begin
+        hash   = crc_key(voxel_key(ix, iy, KEY_Z));
+        bucket = (int'(hash[1:0]) * BANKS + bank_of(hash, BANKS)) * SLOTS + int'(hash[15:8]);
+        if (count[bucket] < 2) begin
+          found_x[bucket][count[bucket]] = ix;
+          found_y[bucket][count[bucket]] = iy;
+          count[bucket]++;
+        end
+      end
+    end
+
+    // Roles X, Y1, Y2, Y3 hold slots home, home+3, home+4 and home+5, then A, B and C arrive
+    for (int group = 0; group < GROUPS; group++) begin
+      home = -1;
+      for (int slot = 0; slot + 7 < SLOTS && home < 0; slot++) begin
+        bucket = group * SLOTS + slot;
+        if (count[bucket] == 2 && count[bucket + 3] == 2 && count[bucket + 4] > 0 && count[bucket + 5] > 0 &&
+            count[bucket + 6] > 0) begin
+          home = slot;
+        end
+      end
+      check(home >= 0, $sformatf("no chained probe windows in bank %0d of partition %0d", group % BANKS,
+                                 group / BANKS));
+      bucket = group * SLOTS + home;
+      role_x[group] = '{found_x[bucket][0], found_x[bucket + 3][0], found_x[bucket + 4][0],
+                        found_x[bucket + 5][0], found_x[bucket][1], found_x[bucket + 3][1],
+                        found_x[bucket + 6][0]};
+      role_y[group] = '{found_y[bucket][0], found_y[bucket + 3][0], found_y[bucket + 4][0],
+                        found_y[bucket + 5][0], found_y[bucket][1], found_y[bucket + 3][1],
+                        found_y[bucket + 6][0]};
+    end
+
+    begin_directed("probe_order", shift);
+    for (int round = 0; round < MIN_COUNT; round++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int role = 0; role < 4; role++) begin
+          add_corner(role_x[group][role], role_y[group][role], KEY_Z, shift, 0);
+        end
+      end
+    end
+    add_spacer(32);
+
+    // A, B and C back to back, one bank at a time
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int role = 4; role < 7; role++) begin
+        add_corner(role_x[group][role], role_y[group][role], KEY_Z, shift, 0);
+      end
+      add_spacer(32);
+    end
+    for (int round = 1; round < MIN_COUNT; round++) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        for (int role = 4; role < 7; role++) begin
+          add_corner(role_x[group][role], role_y[group][role], KEY_Z, shift,
+                     round == MIN_COUNT - 1 && group == GROUPS - 1 && role == 6);
+        end
+      end
+    end
+    expect_corner_records(shift);
+    check(meta[META_COUNTERS + 3] == 0 && meta[META_COUNTERS + 5] == 7 * GROUPS,
+          "probe_order must place every voxel");
+  endtask
+
+  // Sixteen windows of four keys with one home in one bank, six points on the corner of each voxel. The
+  // fourth key of a window takes four probes, so the bank pops its FIFO at a fraction of the link rate.
+  task automatic build_window_burst(input int part, input int bank, input int shift);
+    localparam int WINDOWS = 16;
+    localparam int KEY_Z   = -3;
+    int          count   [SLOTS];
+    int          found_x [SLOTS][4];
+    int          found_y [SLOTS][4];
+    int          home    [WINDOWS];
+    int          windows;
+    int          next_free;
+    logic [15:0] hash;
+    for (int slot = 0; slot < SLOTS; slot++) count[slot] = 0;
+    for (int iy = -32; iy < 32; iy++) begin
+      for (int ix = -512; ix < 512; ix++) begin
+        hash = crc_key(voxel_key(ix, iy, KEY_Z));
+        if (int'(hash[1:0]) == part && bank_of(hash, BANKS) == bank && count[hash[15:8]] < 4) begin
+          found_x[hash[15:8]][count[hash[15:8]]] = ix;
+          found_y[hash[15:8]][count[hash[15:8]]] = iy;
+          count[hash[15:8]]++;
+        end
+      end
+    end
+
+    // Windows that do not overlap
+    windows   = 0;
+    next_free = 0;
+    for (int slot = 0; slot + 4 <= SLOTS && windows < WINDOWS; slot++) begin
+      if (slot >= next_free && count[slot] == 4) begin
+        home[windows] = slot;
+        windows++;
+        next_free = slot + 4;
+      end
+    end
+    check(windows == WINDOWS, "too few full probe windows in the bank");
+
+    begin_directed("window_burst", shift);
+    for (int round = 0; round < MIN_COUNT; round++) begin
+      for (int key = 0; key < 4; key++) begin
+        for (int window = 0; window < WINDOWS; window++) begin
+          add_corner(found_x[home[window]][key], found_y[home[window]][key], KEY_Z, shift,
+                     round == MIN_COUNT - 1 && key == 3 && window == WINDOWS - 1);
+        end
+      end
+    end
+    expect_corner_records(shift);
+    check(meta[META_COUNTERS + 3] == 0 && meta[META_COUNTERS + 5] == 4 * WINDOWS,
+          "window_burst must place every voxel");
+  endtask
+
   task automatic build_range_drops(input int beats);
     begin_directed("range_drop", 0);
     for (int n = 0; n < beats; n++) begin
@@ -1491,6 +1748,10 @@ module ndt_tb;
     play_begin(1);
     drive_case();
     play_end();
+
+    // Shortest reset in mid-stream, on a west and an east link
+    reset_in_stream(0);
+    reset_in_stream(1);
   endtask
 
   task automatic run_reset_reg();
@@ -1584,6 +1845,10 @@ module ndt_tb;
 
     // Full windows met back to back
     load_case("dr1_window");
+    play(0);
+
+    // Retried probes keep arrival order
+    build_probe_order(1);
     play(0);
   endtask
 
