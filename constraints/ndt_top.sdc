@@ -223,6 +223,17 @@ if {$mode eq "func"} {
     set_false_path -through [get_pins u_part*/scan_out*]
 }
 
+# The top's own chains start at scan_in as well, and in the functional mode
+# the SoC holds scan_in static and every scan flop selects D. The flow mode
+# gives these paths five cycles, so repair leaves them at their shift length,
+# and the functional mode would otherwise time them at one core period. Their
+# setup is cut in that mode only, and hold stays. The equivalence proof of
+# the final netlist, with scan_en and test_mode held low, shows that no
+# register or output depends on scan_in there.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports scan_in*]
+}
+
 set_input_delay  {*}$core_side    -max $scan_budget    [get_ports scan_in*]
 set_input_delay  {*}$core_side    -min 0.0             [get_ports scan_in*]
 set_input_delay  {*}$control_side -max $control_budget [get_ports {scan_en test_mode}]

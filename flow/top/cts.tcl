@@ -59,6 +59,21 @@ puts "partition clock pins taken off the tree: [llength $partition_clocks]"
 # Clock trees
 # ----------------------------------------------------------------------------
 
+# Synthesis gives every clock gate the smallest size, whose output took 50 ps
+# of slew into its own tree's root buffer at SS (91 gates, run R11h), over
+# the 40 ps limit. The gates are sized up before the tree is built on them.
+set gate_master [$db findMaster $clock_gate_cell]
+set gates_sized 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match $gate_pattern [$master getName]] && $master ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr gates_sized
+  }
+}
+puts "clock gates sized to $clock_gate_cell: $gates_sized"
+detailed_placement
+
 # Clock gates keep their places. The tree builder moved 66 of them from the
 # east block into the east mouth of the horizontal channel, next to its
 # trunk, and their enable nets then overflowed the mouth.
@@ -299,6 +314,7 @@ foreach entry $partition_clocks {
   # so that few delay buffers are needed.
   set best $root
   set best_arrival 0.0
+  set driver_of_best NULL
   set reach [expr {$partition_tap_reach * $dbu}]
   foreach candidate [lsort -integer -index 0 $ranked] {
     lassign $candidate distance net driver
@@ -313,6 +329,7 @@ foreach entry $partition_clocks {
     if {$arrival <= -$leaf_delay && ($best eq $root || $arrival > $best_arrival)} {
       set best $net
       set best_arrival $arrival
+      set driver_of_best $driver
     }
   }
 
@@ -348,6 +365,45 @@ foreach entry $partition_clocks {
     detailed_placement
     estimate_parasitics -placement
   }
+
+  # The delay buffers stand evenly along the way from the feeding cell to
+  # the leaf. Put beside the leaf, they left up to 100 um of wire on the
+  # feeding tree net, whose slew then broke the limit (92 ps, run R11f).
+  if {$added > 0 && $driver_of_best ne "NULL"} {
+    set chain {}
+    set cell $leaf
+    while {1} {
+      set input_net NULL
+      foreach term [$cell getITerms] {
+        if {[$term isInputSignal]} {
+          set input_net [$term getNet]
+        }
+      }
+      set previous NULL
+      foreach term [$input_net getITerms] {
+        if {[$term isOutputSignal]} {
+          set previous [$term getInst]
+        }
+      }
+      if {$previous eq "NULL" || ![string match partition_clock_delay* [$previous getName]]} {
+        break
+      }
+      set chain [linsert $chain 0 $previous]
+      set cell $previous
+    }
+    lassign [$driver_of_best getLocation] from_x from_y
+    lassign [$leaf getLocation] to_x to_y
+    set count [llength $chain]
+    set step 1
+    foreach buffer $chain {
+      set fraction [expr {double($step) / ($count + 1)}]
+      $buffer setLocation [expr {int($from_x + $fraction * ($to_x - $from_x))}] \
+                          [expr {int($from_y + $fraction * ($to_y - $from_y))}]
+      incr step
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
   lassign [pin_offsets $pin] slow_offset fast_offset after
   lappend partition_log [format "%-12s %-36s %9.1f %9.1f %9.1f %9.1f %7d" $inst_name [$best getName] \
     $before $after $slow_offset $fast_offset $added]
@@ -368,6 +424,27 @@ puts $channel ""
 puts $channel [format "%-12s %-36s %9s %9s %9s %9s %7s" pin feed "mean bef" "mean aft" "SS off" "FF off" buffers]
 puts $channel [join $partition_log \n]
 close $channel
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The taps of the partition and SRAM leaves load nets that the tree builder
+# sized without them, and extracted wires read 10 to 16 ps more slew than
+# these estimates (run R11i: 56 ps at a trunk buffer). Each tree buffer
+# that drives a pin over the sizing aim takes the next larger cell, for a
+# few rounds.
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  set changed [size_clock_tree $clock_sizing_slew]
+  if {$changed == 0} {
+    break
+  }
+  incr upsized $changed
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "tree buffers sized up for slew: $upsized"
 
 # ----------------------------------------------------------------------------
 # Tree before repair
@@ -420,6 +497,8 @@ proc clock_pin_slew {corner} {
 
 set figures [list \
   "instances"                 [llength [$block getInsts]] \
+  "clock gates sized up"      $gates_sized \
+  "tree buffers sized up"     $upsized \
   "SRAM clock leaves"         $leaf_index \
   "partition delay buffers"   $delay_buffers \
   "setup wns ps (unrepaired)" $unrepaired_setup_wns \

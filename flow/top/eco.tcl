@@ -27,6 +27,31 @@ proc worst_path {side} {
   list $wns $tns $corner
 }
 
+# Pins over their slew or capacitance limit at any corner
+proc limit_violations {} {
+  with_output_to_variable text [list report_check_types -max_slew -max_capacitance -violators]
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# Ports whose net meets a cell other than a buffer. The clock port feeds
+# the root of its tree and is left out.
+proc bare_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] eq "clk_core" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bare $bterm
+        break
+      }
+    }
+  }
+  return $bare
+}
+
 # Signature of every placed cell: master and location
 proc cell_states {} {
   set states [dict create]
@@ -70,17 +95,35 @@ puts "routed: setup $first_setup_wns ps ($first_setup_corner), hold $first_hold_
 # routes those nets again around the standing wires.
 set round_log {}
 set touched_total 0
+set port_buffers 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   lassign [slack_figures max] setup_wns
   lassign [slack_figures min] hold_wns
-  if {$setup_wns >= $eco_setup_margin && $hold_wns >= $eco_hold_margin} {
+  if {$setup_wns >= $eco_setup_margin && $hold_wns >= $eco_hold_margin && [limit_violations] == 0
+      && [llength [bare_ports]] == 0} {
     break
   }
 
   set cells_before [cell_states]
   set nets_before  [net_sizes]
 
+  # Slew and load are first repaired here, on extracted wires, since the
+  # global route stage leaves them (see global_route.tcl).
   global_route -start_incremental
+  size_clock_tree $clock_slew_target
+
+  # Sign-off wants a buffer between every switching port and the logic, and
+  # repair had taken some of them out (16 ports in run R11k).
+  foreach bterm [bare_ports] {
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$bterm getNet] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name port_buffer -net_name port_buffer_net]
+    set_dont_touch $buffer
+    incr port_buffers
+  }
+
+  repair_design -slew_margin $eco_slew_margin {*}$::env(REPAIR_DESIGN_ARGS)
   repair_timing -setup -setup_margin $eco_setup_margin {*}$::env(REPAIR_TIMING_ARGS)
   repair_timing -hold -hold_margin $eco_hold_margin
   join_load_groups
@@ -143,8 +186,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   extract_parasitics -ext_model_file $extraction_rules -for_timing
   lassign [slack_figures max] round_setup_wns round_setup_tns
   lassign [slack_figures min] round_hold_wns round_hold_tns
-  lappend round_log [format "%5d %8d %10.1f %12.1f %10.1f %12.1f %8d" $round [dict size $touched] \
-    $round_setup_wns $round_setup_tns $round_hold_wns $round_hold_tns [count_markers $reports/eco_drc.rpt]]
+  lappend round_log [format "%5d %8d %10.1f %12.1f %10.1f %12.1f %8d %8d" $round [dict size $touched] \
+    $round_setup_wns $round_setup_tns $round_hold_wns $round_hold_tns [count_markers $reports/eco_drc.rpt] \
+    [limit_violations]]
 }
 set rounds_run [llength $round_log]
 
@@ -164,7 +208,7 @@ lassign [worst_path max] setup_wns setup_tns setup_corner
 lassign [worst_path min] hold_wns hold_tns hold_corner
 
 set channel [open $reports/eco_rounds.rpt w]
-puts $channel [format "%5s %8s %10s %12s %10s %12s %8s" round nets "setup wns" "setup tns" "hold wns" "hold tns" drc]
+puts $channel [format "%5s %8s %10s %12s %10s %12s %8s %8s" round nets "setup wns" "setup tns" "hold wns" "hold tns" drc limits]
 puts $channel [join $round_log \n]
 close $channel
 
@@ -182,6 +226,9 @@ write_figures $reports/eco.rpt [list \
   "hold wns ps"                $hold_wns \
   "hold tns ps"                $hold_tns \
   "hold worst corner"          $hold_corner \
+  "slew and load violations"   [limit_violations] \
+  "port buffers added"         $port_buffers \
+  "ports without a buffer"     [llength [bare_ports]] \
   "router drc markers"         $drc_count]
 
 write_stage 7_3_eco

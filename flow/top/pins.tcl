@@ -231,8 +231,8 @@ proc on_row {y} {
 set boxes [dict create \
   channel      [list $array_x0 [on_row [expr {$channel_y0 + $macro_halo}]] \
                      $array_x1 [on_row [expr {$channel_y1 - $macro_halo}]]] \
-  east_mouth   [list $east_x0 [on_row [expr {$centre_y - $mouth_window / 2.0}]] \
-                     [expr {$east_x0 + $mouth_depth}] [on_row [expr {$centre_y + $mouth_window / 2.0}]]] \
+  east_mouth   [list [expr {$east_x0 + $mouth_band}] [on_row [expr {$centre_y - $mouth_window / 2.0}]] \
+                     [expr {$east_x0 + $mouth_band + $mouth_depth}] [on_row [expr {$centre_y + $mouth_window / 2.0}]]] \
   east_foot    [list $east_x0 $core_y0 $core_x1 [on_row [expr {$core_y0 + $foot_window}]]] \
 ]
 
@@ -343,7 +343,7 @@ foreach inst [$block getInsts] {
     lappend status_stages($index,west) $inst
   }
 }
-set mouth_x [expr {$east_x0 + $mouth_depth / 2.0}]
+set mouth_x [expr {$east_x0 + $mouth_band + $mouth_depth / 2.0}]
 foreach index {0 1 2 3} {
   set pin_x {}
   foreach iterm [[$block findInst u_part$index] getITerms] {
@@ -502,6 +502,50 @@ foreach window $merged {
 if {$gap_x0 < $array_x1} {
   create_blockage -region [list $gap_x0 [lindex $channel_box 1] $array_x1 [lindex $channel_box 3]] -soft
 }
+
+# A clock gate whose registers all lie in one region joins it. Left out,
+# the collector's gates were placed outside its region, their tree buffers
+# beside their registers or beside the gate, and either way one gated net
+# crossed the channel mouth or broke the clock slew limit.
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {![string match $gate_pattern [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set group NULL
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_group [[$load getInst] getGroup]
+      if {$load_group eq "NULL" || ($group ne "NULL" && $load_group ne $group)} {
+        set group NULL
+        set loads -1
+        break
+      }
+      set group $load_group
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    $group addInst $inst
+    incr gates_joined
+  }
+}
+lappend region_log [format "%-34s %6d" "clock gates joined" $gates_joined]
+
+# The collector's region stands a band away from the channel mouth, and a
+# soft blockage keeps the placer's cells out of that band, so that repair
+# buffers of the drain links and the collector's input selects spread there.
+# With the region at the mouth they heaped into the last rows of the
+# channel, about 480 cells in 15 um, and global route overflowed (run R11g).
+set mouth_box [dict get $boxes east_mouth]
+create_blockage -region [list $east_x0 [lindex $mouth_box 1] [lindex $mouth_box 0] [lindex $mouth_box 3]] -soft
 
 # ----------------------------------------------------------------------------
 # Test enables and ties

@@ -28,6 +28,7 @@ set pin_window         20.0
 
 set mouth_window       120.0
 set mouth_depth        25.0
+set mouth_band         12.0
 set foot_window        30.0
 set pipe_window        40.0
 set scan_out_gate      AND2x2_ASAP7_75t_R
@@ -72,16 +73,14 @@ set top_via_cut_pitch  0.114
 
 # Buffers and inverters that the tree builder and repair add join no group,
 # and the legalizer keeps every cell outside a group out of its region.
-# They were set down in the nearest free rows: leaf buffers of the
-# collector's gated clocks in the channel west of its region, so that each
-# clock net crossed the channel mouth twice (94 nets, run R11a), and the
-# collector's own data buffers in the mouth (about 750 cells, run R11d).
-# Before each legalization, such a cell joins a group when everything it
-# serves lies in that group: for the clock network, every load; for data,
-# the first driver and every last load through other such cells. A data
-# cell that only its loads tie to a group stays out: joined in placement,
-# an inverter at the far end of a 400 um net was drawn into its loads'
-# window with the net unbuffered before it (-105.7 ps, run R11b).
+# They were set down in the nearest free rows, such as the collector's own
+# data buffers in the channel mouth (about 750 cells, run R11d). Before each
+# legalization, such a cell joins a group when its first driver and every
+# last load, through other such cells, lie in that group. A cell that only
+# its loads tie to a group stays out: joined so, an inverter at the far end
+# of a 400 um net was drawn into its loads' window with the net unbuffered
+# before it (-105.7 ps, run R11b), and the root buffers of gated clocks
+# left their gates on 20 um wires over the clock slew limit (run R11f).
 proc free_buffer {inst} {
   if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
     return 0
@@ -177,7 +176,7 @@ proc join_load_groups {} {
         continue
       }
       set group [lindex $sinks 0]
-      if {[$net getSigType] ne "CLOCK" && [source_group $inst] ne $group} {
+      if {[source_group $inst] ne $group} {
         continue
       }
       $group addInst $inst
