@@ -1,0 +1,49 @@
+# ============================================================================
+# signoff.mk
+# Whole sign-off of both levels with the own checks
+# ============================================================================
+
+.PHONY: signoff
+
+SIGNOFF_THREADS ?= 8
+SIGNOFF_JOBS    ?= 4
+SIGNOFF_ROOT    := $(BUILD)/signoff
+SIGNOFF_SUMMARY := $(SIGNOFF_ROOT)/summary.txt
+
+# Each level is built to its GDS and hand-off files, then the sign-off
+# command runs on it alone, one level at a time, because a whole run takes
+# most of the memory. The own checks follow. Every step runs even when one
+# before it failed, and the summary lists the verdict of each, so that one
+# long run shows every miss.
+SIGNOFF_STEPS := \
+  "build ndt_part|$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(SIGNOFF_THREADS) finish gds views route-report check-clock-layers" \
+  "sign-off ndt_part|signoff run signoff/ndt_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ROOT)/ndt_part" \
+  "build ndt_top|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) finish gds route-report check-clock-layers" \
+  "sign-off ndt_top|signoff run signoff/ndt_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ROOT)/ndt_top" \
+  "routed gate ndt_part|$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(SIGNOFF_THREADS) check-route" \
+  "routed gate ndt_top|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) check-route" \
+  "equivalence ndt_part|$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(SIGNOFF_THREADS) equiv" \
+  "equivalence ndt_top|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) equiv" \
+  "SLVT share ndt_part|$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(SIGNOFF_THREADS) check-slvt" \
+  "SLVT share ndt_top|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) check-slvt" \
+  "partition utilization|$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(SIGNOFF_THREADS) check-utilization" \
+  "flat timing|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) check-flat-timing" \
+  "IR sum|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) check-ir-sum" \
+  "bump feed points|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) check-bump-sources" \
+  "scan shift|$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) scan-shift" \
+  "four-state reset|$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) reset-xprop" \
+  "automotive view|tclsh tests/auto/run.tcl"
+
+signoff:
+	@mkdir -p $(SIGNOFF_ROOT)
+	@rm -f $(SIGNOFF_SUMMARY)
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%|*}; command=$${step#*|}; \
+	  log=$(SIGNOFF_ROOT)/$$(echo "$$name" | tr ' ' '_').log; \
+	  echo "== $$name"; \
+	  if sh -c "$$command" > $$log 2>&1; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  tail -3 $$log; \
+	  printf '%-4s %-24s %s\n' $$verdict "$$name" $$log >> $(SIGNOFF_SUMMARY); \
+	done; \
+	cat $(SIGNOFF_SUMMARY); exit $$failed
