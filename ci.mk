@@ -3,7 +3,7 @@
 # Checks run on every landing
 # ============================================================================
 
-.PHONY: ci ci-function ci-tests ci-layout ci-early
+.PHONY: ci ci-function ci-tests ci-layout ci-scan ci-early
 
 CI_DIR     := $(BUILD)/ci
 CI_THREADS := 8
@@ -18,7 +18,7 @@ define signoff_check
 	@! tail -1 $(3).log | grep -q 'SIGNOFF \(FAIL\|ERROR\)'
 endef
 
-ci: ci-function ci-tests ci-layout ci-early
+ci: ci-function ci-tests ci-layout ci-route ci-scan ci-early
 
 # ----------------------------------------------------------------------------
 # Function: lock, design, bench, coverage and mutants of the top
@@ -48,6 +48,12 @@ ci-layout:
 	$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(CI_THREADS) place-report image check-layout
 	$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(CI_THREADS) test-check-layout
 	$(MAKE) --no-print-directory check-bump-sources test-bump-sources
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of both final netlists (after ci-route)
+# ----------------------------------------------------------------------------
+
+ci-scan:
 	$(MAKE) --no-print-directory scan-shift test-scan-shift
 
 # ----------------------------------------------------------------------------
