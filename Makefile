@@ -19,7 +19,7 @@ LOGS       := $(LEVEL_DIR)/logs
 .SECONDEXPANSION:
 .PHONY: all auto-view synth floorplan scan pins pdn place place-report image abstract clean-level FORCE \
         cts global-route route finish gds route-report check-clock-layers test-clock-layers \
-        spef views handoff
+        spef views handoff final-image
 
 all: place-report image
 
@@ -357,6 +357,16 @@ finish:             $(FINAL_DEF) $(FINAL_GDS)
 gds:                $(FINAL_GDS)
 route-report:       $(REPORTS)/route.rpt
 check-clock-layers: $(REPORTS)/clock_layers.rpt
+
+# Picture of the routed level, at 0.5 um a pixel for the top and 0.2 for the
+# partition. The README's pictures in doc/images are these, the partition's
+# reduced to 1000 pixels wide and 64 colours (convert -resize 1000x -colors 64).
+FINAL_IMAGE_RESOLUTION_ndt_part := 0.2
+FINAL_IMAGE_RESOLUTION_ndt_top  := 0.5
+final-image: | $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CURDIR)/$(FINAL_DEF) IMAGE_FILE=$(CURDIR)/$(LEVEL_DIR)/final.png \
+	IMAGE_RESOLUTION=$(FINAL_IMAGE_RESOLUTION_$(LEVEL)) \
+	openroad -no_init -exit flow/image.tcl > $(LOGS)/final_image.log 2>&1 || { tail -20 $(LOGS)/final_image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Abstract, parasitics and timing views
