@@ -69,11 +69,11 @@ EDIT_FILE  := rm route_slow_hold.rpt
 # entries, and the waiver cases add one entry each.
 test-route-gate:
 	@mkdir -p $(GATE_CASES)
-	@grep -v '^$(LEVEL):route_' $(PENDING) > $(GATE_CASES)/pending.none || true
+	@grep -v '^route_[a-z]*_$(LEVEL) ' $(PENDING) > $(GATE_CASES)/pending.none || true
 	@{ cat $(GATE_CASES)/pending.none; \
-	   echo '$(LEVEL):route_setup  setup WNS -5.0 ps at the slow corner'; } > $(GATE_CASES)/pending.waived
+	   echo 'route_setup_$(LEVEL)  setup WNS -5.0 ps at the slow corner'; } > $(GATE_CASES)/pending.waived
 	@{ cat $(GATE_CASES)/pending.none; \
-	   echo '$(LEVEL):route_setup  setup WNS -4.0 ps at the slow corner'; } > $(GATE_CASES)/pending.stale
+	   echo 'route_setup_$(LEVEL)  setup WNS -4.0 ps at the slow corner'; } > $(GATE_CASES)/pending.stale
 	$(call gate_case,real,true)
 	$(call gate_case,drc,$(EDIT_DRC))
 	$(call gate_case,setup,$(EDIT_SETUP))

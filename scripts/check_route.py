@@ -75,7 +75,7 @@ def worst_path_slack(path):
 # ----------------------------------------------------------------------------
 
 # Two columns: the key, then the reason with its figure. The gate's keys are
-# LEVEL:route_drc, LEVEL:route_setup and LEVEL:route_hold, each covering
+# route_drc_LEVEL, route_setup_LEVEL and route_hold_LEVEL, each covering
 # both corners, and other keys are left alone.
 def read_pending(path):
     entries = {}
@@ -162,8 +162,8 @@ def gather(level, reports):
 def main():
     parser = argparse.ArgumentParser(
         description="Fail on router DRC markers or negative slack in the routed reports of a level.",
-        epilog="A miss passes when the pending file has the key LEVEL:route_drc, LEVEL:route_setup "
-               "or LEVEL:route_hold and its reason quotes the worst figure as this gate prints it "
+        epilog="A miss passes when the pending file has the key route_drc_LEVEL, route_setup_LEVEL "
+               "or route_hold_LEVEL and its reason quotes the worst figure as this gate prints it "
                "(ndt_top:route_setup  setup WNS -12.3 ps at the slow corner, ...).")
     parser.add_argument("--level", required=True)
     parser.add_argument("--reports", required=True, help="reports folder of the level")
@@ -193,7 +193,7 @@ def main():
 
     used = set()
     for key, (value, text) in misses.items():
-        entry = f"{args.level}:{key}"
+        entry = f"{key}_{args.level}"
         reason = pending.get(entry)
         if reason is None:
             failures.append(f"{key} {text} with no entry {entry} in {args.pending}")
