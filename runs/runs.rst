@@ -175,3 +175,36 @@ Area is the placed standard-cell area without taps and macros.
      - 0
      - 15,069 (sign-off figure)
      - ``r09_frozen_outline.rst``
+   * - R11
+     - 1722085 to 9619093
+     - ndt_top
+     - routed to GDS, ECO and fill (rounds R11a to R11k)
+     - +19.6 placed, -12.0 routed (one port path)
+     - 0.0 placed, -26.5 routed
+     - +9.0 (FF, routed)
+     - 0
+     - 0
+     - 15,591.6 (final)
+     - ``r11_top_routed.rst``
+   * - R12
+     - a2e7973
+     - ndt_part
+     - whole sign-off run, SIGNOFF PASS (R12a failed only on stale pending rows)
+     - +23.4 (sign-off)
+     - 0.0
+     - +10.1 (FF, sign-off)
+     - 0
+     - 0
+     - 15,068.9 (sign-off figure)
+     - ``r12_part_signoff.txt``
+   * - R13
+     - b5be8d2
+     - ndt_top
+     - whole sign-off run, FAIL (rtl, ir, slack, levels; structure and crossings mended after)
+     - -2.68 (sign-off, one port path)
+     - -2.68
+     - +8.8 (FF, sign-off)
+     - 0
+     - 0 judged
+     - 15,592 (sign-off figure)
+     - ``r13_top_signoff.txt``
