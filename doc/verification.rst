@@ -102,8 +102,9 @@ The sign-off command's mutant check passed in the whole partition run R12
 (``runs/r12_part_signoff.txt``) with five survivors. Two of them have since
 been given checks that fail on them, run on the mutated bench build with the
 sign-off command's own run scripts. The other three cannot change any value at
-the ports, for the reasons below. A whole mutant run with the new checks has
-not been made yet.
+the ports, for the reasons below. The top's whole run R13 drew
+another set with the new checks in and passed. Its four survivors are those of
+the earlier draw below (``runs/r13_top_signoff.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,7 @@ The following items are not covered or not measured:
 * ``scan_out`` is not checked by the testbench. Scan shift through every chain
   is a separate simulation of the final netlists (``make scan-shift``).
 * Bank-level cycle timing is not specified at the ports, so no test holds it.
-* The new cases of ``test=dr1`` and ``test=reset_core`` have not yet run in gate
-  simulation.
+* The new cases of ``test=dr1`` and ``test=reset_core`` have run in gate
+  simulation of the top (whole run R13), not yet in a whole partition run.
 * The extra macro reads that the bank issues for every pending candidate cost
   power, which is not yet measured.
