@@ -10,6 +10,10 @@ SIGNOFF_JOBS    ?= 4
 SIGNOFF_ROOT    := $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_ROOT)/summary.txt
 
+# The run applies the release bars, under which no item may stand open,
+# and writes its figures to runs/signoff.csv.
+SIGNOFF_FLAGS   ?= --release --record
+
 # Each level is built to its GDS and hand-off files, then the sign-off
 # command runs on it alone, one level at a time, because a whole run takes
 # most of the memory. The own checks follow. Every step runs even when one
@@ -17,9 +21,9 @@ SIGNOFF_SUMMARY := $(SIGNOFF_ROOT)/summary.txt
 # long run shows every miss.
 SIGNOFF_STEPS := \
   "build ndt_part|$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(SIGNOFF_THREADS) finish gds views route-report check-clock-layers" \
-  "sign-off ndt_part|signoff run signoff/ndt_part.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_ROOT)/ndt_part" \
+  "sign-off ndt_part|signoff run signoff/ndt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/ndt_part" \
   "build ndt_top|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) finish gds views route-report check-clock-layers" \
-  "sign-off ndt_top|signoff run signoff/ndt_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_ROOT)/ndt_top" \
+  "sign-off ndt_top|signoff run signoff/ndt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/ndt_top" \
   "routed gate ndt_part|$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(SIGNOFF_THREADS) check-route" \
   "routed gate ndt_top|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) check-route" \
   "equivalence ndt_part|$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(SIGNOFF_THREADS) equiv" \
