@@ -37,6 +37,7 @@ ci-tests:
 	tclsh tests/auto/run.tcl
 	sh tests/latency/run.sh
 	$(MAKE) --no-print-directory reset-xprop test-xprop
+	$(MAKE) --no-print-directory test-release-excerpts
 
 # ----------------------------------------------------------------------------
 # Layout at full size, both levels, and the placed-design check
