@@ -290,7 +290,9 @@ The table enforces the following rules (DR-1 of the design review):
   operand, reads neither macro and makes no probe. Two points of one new voxel therefore
   cannot allocate two slots.
 * When a point needs a further probe, the point behind it in the same bank is withdrawn and
-  issued again after it, so that slots are allocated in arrival order.
+  issued again after it if the two have the same key or their probe windows overlap (home
+  slots less than four apart, modulo 256). Slots are therefore allocated in arrival order.
+  Points whose windows are disjoint share no slot, and the one behind goes on.
 
 The outcome is exactly that of processing the bank's points one at a time in arrival order.
 Points of different banks are independent, and their relative order is free.

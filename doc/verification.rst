@@ -159,12 +159,12 @@ on which all eleven runs passed with the cycle counts of the RTL.
        and they never reach one bank.
    * - 102, ``ndt_bank.sv:438``, ``window_distance <= 3`` stuck at 1 in
        ``probe_interacts`` (``u_part1``, bank 3)
-     - On every retry the bank then withdraws the point behind it, as section
-       5.1 of the specification describes, where the RTL withdraws it only when
-       the two share the key or the probe window. Two windows at least four
-       slots apart share no slot, so their order changes no bin, drop or count,
-       and only the bank's cycle timing moves. The specification does not fix
-       that timing, so a test that held it would be taken from the RTL.
+     - On every retry the bank then withdraws the point behind it, where
+       section 5.1 of the specification withdraws it only when the two share
+       the key or the probe window. Two windows at least four slots apart
+       share no slot, so their order changes no bin, drop or count, and only
+       the bank's cycle timing moves. The specification does not fix that
+       timing, so a test that held it would be taken from the RTL.
    * - 104, ``ndt_bank.sv:573``, ``wr_write_q`` without reset (``u_part0``,
        bank 0)
      - At the first reset edge the flag takes the accumulate stage's last
