@@ -10,9 +10,11 @@ SIGNOFF_JOBS    ?= 4
 SIGNOFF_ROOT    := $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_ROOT)/summary.txt
 
-# The run applies the release bars, under which no item may stand open,
-# and writes its figures to runs/signoff.csv.
-SIGNOFF_FLAGS   ?= --release --record
+# The run applies the release bars, under which no item may stand open and
+# the main figures must lie within 2% of runs/signoff.csv. The command takes
+# no --record in a release, so a change that moves the figures needs a
+# recording run of each level first (SIGNOFF_FLAGS=--record).
+SIGNOFF_FLAGS   ?= --release
 
 # Each level is built to its GDS and hand-off files, then the sign-off
 # command runs on it alone, one level at a time, because a whole run takes
