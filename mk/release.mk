@@ -18,7 +18,7 @@ python3 scripts/release_excerpts.py --run '$(RELEASE_RUN)' --summary $(word 1,$(
   --layer-report $(word 5,$(1)) $(word 6,$(1)) --workload-log $(word 7,$(1)) --out $(2)
 endef
 
-RELEASE_INPUTS := $(SIGNOFF_SUMMARY) $(SIGNOFF_ROOT)/sign-off_ndt_part.log $(SIGNOFF_ROOT)/sign-off_ndt_top.log \
+RELEASE_INPUTS = $(SIGNOFF_SUMMARY) $(SIGNOFF_ROOT)/sign-off_ndt_part.log $(SIGNOFF_ROOT)/sign-off_ndt_top.log \
   $(BUILD)/auto/report.txt $(BUILD)/ndt_part/reports/clock_layers.rpt $(BUILD)/ndt_top/reports/clock_layers.rpt \
   $(SIGNOFF_ROOT)/ndt_top/bench/run.test=workload.log
 
