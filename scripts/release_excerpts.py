@@ -50,7 +50,10 @@ def signoff_excerpt(level, log):
     if not checks or not figures:
         raise Unmet(f"sign-off of {level}: no check or figure lines in {log}")
 
-    body = [line for line in lines if CHECK_LINE.match(line) or line.lstrip().startswith("note:")]
+    # A check that does not apply is given by name only, since its reason
+    # can name folders outside the checkout.
+    body = ["{:<5} {}".format(*line.split()[:2]) if line.startswith("N/A") else line
+            for line in lines if CHECK_LINE.match(line) or line.lstrip().startswith("note:")]
     excerpt = header + body + figures + [verdicts[0].string]
     failed = [line.split()[1] for line in checks if line.startswith("FAIL")]
     if verdicts[0].group(1) != "PASS":
