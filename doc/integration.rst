@@ -21,9 +21,11 @@ in the interface document, and the design and its derivations in the
 specification. This document gives what the SoC needs to place, clock, reset,
 test and supply the block, and what the hand-off holds.
 
-Figures name the run that measured them, as recorded in ``runs/``. The
-partition is signed off by its whole run R16 and the top by its whole run R19
-(SIGNOFF PASS at both). Section 9 lists what is open.
+Figures name the run that measured them, as recorded in ``runs/``. Both
+levels are signed off by the release run R20, one ``make signoff`` on a clean
+checkout of 1451087 with the sign-off command's release bars (SIGNOFF PASS at
+both). Its layouts equal those of R14b and R16, whose earlier runs R16 and
+R19 gave the same figures. Section 9 lists what is open.
 
 2. Pins and port budgets
 ========================
@@ -299,8 +301,8 @@ workload at TT.
 ==========================  ==========  ======  =================================================
 Level                       Power       Run     Scope
 ==========================  ==========  ======  =================================================
-``ndt_part``, one copy      90.13 mW    R16     ``u_part0`` in the top's bench
-``ndt_top``, whole block    458.6 mW    R19     the top's cells and six SRAMs, with each
+``ndt_part``, one copy      90.13 mW    R20     ``u_part0`` in the top's bench
+``ndt_top``, whole block    458.6 mW    R20     the top's cells and six SRAMs, with each
                                                 partition counted with its own run's power
 ==========================  ==========  ======  =================================================
 
@@ -313,14 +315,14 @@ out, and the SRAM power is estimated (section 7).
 The drop inside a partition adds to the drop of the top grid that feeds it,
 so the limit is split between the levels. The following table gives the
 static drop of each level against its share, from ``make check-ir-sum`` on
-runs R16 and R19.
+run R20.
 
 ============  =====  =====  =====  ========
 Level         Share  VDD    VSS    Run
 ============  =====  =====  =====  ========
-``ndt_part``  0.5%   0.22%  0.30%  R16
-``ndt_top``   2.0%   1.47%  1.40%  R19
-Sum           2.5%   1.69%  1.69%  R16, R19
+``ndt_part``  0.5%   0.22%  0.30%  R20
+``ndt_top``   2.0%   1.48%  1.40%  R20
+Sum           2.5%   1.70%  1.69%  R20
 ============  =====  =====  =====  ========
 
 The top's worst drop is at the queue SRAMs of the west strip (x = 9.4 um),
@@ -437,16 +439,14 @@ on ``THREADS`` threads, 4 unless given.
 9. Open items
 =============
 
-``signoff/pending`` is empty after runs R16 and R19. Two runs of the
-specification's exit are still to come: both levels from one ``make signoff``
-on a clean checkout of one commit, and the sign-off command's ``--release``
-run of each level.
+``signoff/pending`` is empty. The release run R20 passed the sign-off
+command's release bars at both levels, and ``make handoff`` packed 18 files
+for each level from its databases (``runs/r20_release.rst``).
 
 The following items belong to the hand-off itself.
 
-* Both hand-offs are built, each with 18 files: the partition's from the
-  database of run R16 and the top's from that of run R14b
-  (``make handoff``, ``runs/r18_handoff_views.rst`` for the packing).
+* The drc check runs the kit's deck on windows that the command samples (108
+  of 540 in the partition, 632 of 3157 at the top), not on the whole die.
 * The top's views are written in the view mode of ``constraints/ndt_top.sdc``,
   the flow mode without port drivers, as the partition's are. That mode
   cuts setup from ``scan_en``, ``test_mode`` and the resets and gives the

@@ -275,3 +275,25 @@ Area is the placed standard-cell area without taps and macros.
      - 0 judged (632 sampled windows)
      - 15,654 (sign-off figure)
      - ``r19_top_signoff.txt``, ``r19_ir_regions.txt``
+   * - R20
+     - 1451087, clean clone
+     - ndt_part
+     - release run (``make signoff``), SIGNOFF PASS with 28 checks
+     - +22.6 (sign-off)
+     - 0.0
+     - +9.8 (FF, sign-off)
+     - 0
+     - 0 judged (108 sampled windows)
+     - 15,171 (sign-off figure)
+     - ``r20_release.rst``, ``r20_release_excerpts.txt``
+   * - R20
+     - 1451087, clean clone
+     - ndt_top
+     - release run (``make signoff``), SIGNOFF PASS with 30 checks
+     - +29.0 (sign-off)
+     - 0.0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0 judged (632 sampled windows)
+     - 15,654 (sign-off figure)
+     - ``r20_release.rst``, ``r20_release_excerpts.txt``
