@@ -3,9 +3,9 @@
 .. Release run of both levels from a clean checkout
 .. ===========================================================================
 
-==========================================
+=============================================
 R20: release run of both levels, make signoff
-==========================================
+=============================================
 
 1. What ran
 ===========
