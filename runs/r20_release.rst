@@ -68,6 +68,7 @@ Stand-alone SDCs               12 of 12 per level time as the project SDC
 Hand-off                       18 files per level, checksums verified
 =============================  ===============================================
 
+The manifests and checksums of both hand-offs are in ``runs/r20_handoff.txt``.
 After the run, at the same build, ``make check-layout LEVEL=ndt_top`` passed
 (widest channel 9.99 um) and ``tests/latency`` gave 15 and 18 cycles.
 
