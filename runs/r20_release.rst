@@ -84,7 +84,9 @@ which R16 and R19 wrote, and passed at both levels.
 The clone had no lock folder beside it, so the partition's lock check did not
 apply. ``signoff lock`` was run in the clone before the top's sign-off and
 passed, and the top's lock check passed. The partition's release was run
-again in the same build with the lock in place (R20b).
+again in the same build with the lock in place (R20b, 08:22 to 09:22 UTC,
+``runs/r20b_part_release.txt``). It gave SIGNOFF PASS with 29 checks, lock
+among them, and the same figures.
 
 The drc check ran its deck on sampled windows, as the command draws them.
 The timing views and the checks of macro paths rest on the SRAMs' typical

@@ -297,3 +297,14 @@ Area is the placed standard-cell area without taps and macros.
      - 0 judged (632 sampled windows)
      - 15,654 (sign-off figure)
      - ``r20_release.rst``, ``r20_release_excerpts.txt``
+   * - R20b
+     - 1451087, R20's clone and build
+     - ndt_part
+     - release run again with the lock in place, SIGNOFF PASS with 29 checks
+     - +22.6 (sign-off)
+     - 0.0
+     - +9.8 (FF, sign-off)
+     - 0
+     - 0 judged (108 sampled windows)
+     - 15,171 (sign-off figure)
+     - ``r20b_part_release.txt``
