@@ -38,6 +38,7 @@ ci-tests:
 	sh tests/latency/run.sh
 	$(MAKE) --no-print-directory reset-xprop test-xprop
 	$(MAKE) --no-print-directory test-release-excerpts
+	$(MAKE) --no-print-directory test-gatesim-times
 
 # ----------------------------------------------------------------------------
 # Layout at full size, both levels, and the placed-design check

@@ -26,6 +26,7 @@ SIGNOFF_STEPS := \
   "sign-off ndt_part|signoff run signoff/ndt_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/ndt_part" \
   "build ndt_top|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) finish gds views route-report check-clock-layers" \
   "sign-off ndt_top|signoff run signoff/ndt_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_ROOT)/ndt_top" \
+  "gate-level run times|$(MAKE) --no-print-directory gatesim-times" \
   "routed gate ndt_part|$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(SIGNOFF_THREADS) check-route" \
   "routed gate ndt_top|$(MAKE) --no-print-directory LEVEL=ndt_top THREADS=$(SIGNOFF_THREADS) check-route" \
   "equivalence ndt_part|$(MAKE) --no-print-directory LEVEL=ndt_part THREADS=$(SIGNOFF_THREADS) equiv" \

@@ -6,6 +6,17 @@
 include = "signoff/ndt_part.limits.toml"
 design  = "designs/ndt_part.json"
 
+# Time-outs: patience multiplies every tool's time-out, 20 minutes for a
+# final-netlist gate-level run. The longest run, test=stall,seed=7, simulates
+# 202 us. Four final-netlist runs side by side ran at 594 to 682 ns/s in a
+# gate-level run alone on the build machine (R21b: 296 to 341 s), and at
+# 145 ns/s in a whole sign-off on another machine of the same kind (R21a:
+# test=workload, 605 s for 88 us), where test=stall,seed=7 needs about 1393 s
+# and timed out at 1200 s. Three sets its limit to 3600 s, 2.6 times the
+# slower figure.
+# make gatesim-times fails any run that takes more than half its limit.
+patience = 3
+
 [files]
 synth = "build/ndt_part/synth/ndt_part.v"
 def   = "build/ndt_part/final/ndt_part.def"

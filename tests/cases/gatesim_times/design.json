@@ -1,0 +1,1 @@
+{"bench": {"plusargs": ["+test=a", "+test=b +seed=2"]}}
