@@ -61,6 +61,20 @@ following table lists its runs and what each covers.
 
 All eleven runs take about 8 s of simulation together (``tests/bench/run.sh``).
 
+The sign-off command runs each of them on the synthesized and on the final
+netlist, from three random starts and from all ones: 88 gate-level runs a
+level, four side by side. The longest, ``test=stall,seed=7``, simulates
+202 us. In a gate-level run alone on the build machine (R21b) it took 296 to
+341 s on the partition's final netlist and 127 to 132 s on the top's, against
+the command's limit of 20 minutes a run. A whole sign-off on a slower machine
+of the same kind ran the partition's final netlist at 145 ns/s (R21a), where
+that run needs about 23 minutes and timed out. The configurations therefore
+raise every time-out by their ``patience``, 3 in the partition and 2 at the
+top, and ``make gatesim-times``, a step of ``make signoff``, fails when a run
+takes more than half its limit. In the whole sign-off R21d, on another
+machine, the slowest run took 579.5 s of its 3600 s
+(``runs/r21_release.rst``, ``runs/r21d_gatesim_times.txt``).
+
 2. Own tests
 ============
 
@@ -92,6 +106,9 @@ The following table lists the project's own tests beside the sign-off checks.
      - The placed-design check fails on each of six edited layouts.
    * - ``make test-clock-layers``
      - The clock layer check fails with the allowed layers narrowed to M6.
+   * - ``make test-gatesim-times``
+     - The gate-level run-time check fails on a run over half its time-out, a
+       log without its simulator report and a missing run.
 
 Each was seen to fail on a broken input.
 
