@@ -308,3 +308,52 @@ Area is the placed standard-cell area without taps and macros.
      - 0 judged (108 sampled windows)
      - 15,171 (sign-off figure)
      - ``r20b_part_release.txt``
+   * - R21b
+     - 8a6120d, layouts of R20
+     - both
+     - ``signoff run --only gatesim -j 4`` on each level, side by side: every
+       gate-level run's wall time against its time-out
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r21_release.rst``, ``r21b_gatesim_times.txt``
+   * - R21c
+     - 7a79560, clean clone
+     - ndt_part
+     - release run (``make signoff``), lock in place: SIGNOFF PASS with 29
+       checks; the machine was shut down during the top's sign-off
+     - +22.6 (sign-off)
+     - 0.0
+     - +9.8 (FF, sign-off)
+     - 0
+     - 0 judged (108 sampled windows)
+     - 15,171 (sign-off figure)
+     - ``r21_release.rst``
+   * - R21d
+     - 7a79560, clean clone
+     - ndt_part
+     - release run (``make signoff``), lock in place: SIGNOFF PASS with 29
+       checks
+     - +22.6 (sign-off)
+     - 0.0
+     - +9.8 (FF, sign-off)
+     - 0
+     - 0 judged (108 sampled windows)
+     - 15,171 (sign-off figure)
+     - ``r21_release.rst``, ``r21d_gatesim_times.txt``
+   * - R21d
+     - 7a79560, clean clone
+     - ndt_top
+     - release run (``make signoff``), lock in place: stopped in the top's
+       sign-off after 24 checks passed and none failed (ir, routing and drc
+       not ended)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``r21_release.rst``, ``r21d_gatesim_times.txt``
