@@ -63,7 +63,8 @@ All eleven runs take about 8 s of simulation together (``tests/bench/run.sh``).
 
 The sign-off command runs each of them on the synthesized and on the final
 netlist, from three random starts and from all ones: 88 gate-level runs a
-level, four side by side. The longest, ``test=stall,seed=7``, simulates
+level, as many side by side as the command has cores (12 in
+``make signoff``, 4 in R21a to R21d). The longest, ``test=stall,seed=7``, simulates
 202 us. In a gate-level run alone on the build machine (R21b) it took 296 to
 341 s on the partition's final netlist and 127 to 132 s on the top's, against
 the command's limit of 20 minutes a run. A whole sign-off on a slower machine

@@ -6,7 +6,16 @@
 .PHONY: signoff
 
 SIGNOFF_THREADS ?= 8
-SIGNOFF_JOBS    ?= 4
+
+# Cores that the sign-off command hands out to its tool runs. At 4 the
+# command kept about four cores busy (load 4 of 15): the partition's
+# sign-off took 6852 s and the top's deck ran about 90 windows an hour
+# (R21d), so a whole run needed more than seven hours. Twelve of the 15
+# cores leave three for the command's own process and the system. One deck
+# window held at most 0.45 GB (the densest partition window, 71 s), and the
+# top's sign-off held 15 to 30 GB at 4 cores (R21d), so twelve windows side
+# by side stay within the machine's 47 GB.
+SIGNOFF_JOBS    ?= 12
 SIGNOFF_ROOT    := $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_ROOT)/summary.txt
 
