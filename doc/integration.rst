@@ -22,10 +22,10 @@ specification. This document gives what the SoC needs to place, clock, reset,
 test and supply the block, and what the hand-off holds.
 
 Figures name the run that measured them, as recorded in ``runs/``. Both
-levels are signed off by the release run R20, one ``make signoff`` on a clean
-checkout of 1451087 with the sign-off command's release bars (SIGNOFF PASS at
-both). Its layouts equal those of R14b and R16, whose earlier runs R16 and
-R19 gave the same figures. Section 9 lists what is open.
+levels are signed off by the release run R22 (release 1.0.1), one ``make
+signoff`` on a clean checkout of f5c61c5 with the lock in place and the sign-off
+command's release bars (SIGNOFF PASS at both). Its layouts equal those of
+R20, R14b and R16, whose runs gave the same figures. Section 9 lists what is open.
 
 2. Pins and port budgets
 ========================
@@ -301,8 +301,8 @@ workload at TT.
 ==========================  ==========  ======  =================================================
 Level                       Power       Run     Scope
 ==========================  ==========  ======  =================================================
-``ndt_part``, one copy      90.13 mW    R20     ``u_part0`` in the top's bench
-``ndt_top``, whole block    458.6 mW    R20     the top's cells and six SRAMs, with each
+``ndt_part``, one copy      90.13 mW    R22     ``u_part0`` in the top's bench
+``ndt_top``, whole block    458.6 mW    R22     the top's cells and six SRAMs, with each
                                                 partition counted with its own run's power
 ==========================  ==========  ======  =================================================
 
@@ -315,14 +315,14 @@ out, and the SRAM power is estimated (section 7).
 The drop inside a partition adds to the drop of the top grid that feeds it,
 so the limit is split between the levels. The following table gives the
 static drop of each level against its share, from ``make check-ir-sum`` on
-run R20.
+run R22.
 
 ============  =====  =====  =====  ========
 Level         Share  VDD    VSS    Run
 ============  =====  =====  =====  ========
-``ndt_part``  0.5%   0.22%  0.30%  R20
-``ndt_top``   2.0%   1.48%  1.40%  R20
-Sum           2.5%   1.70%  1.69%  R20
+``ndt_part``  0.5%   0.22%  0.30%  R22
+``ndt_top``   2.0%   1.48%  1.40%  R22
+Sum           2.5%   1.70%  1.69%  R22
 ============  =====  =====  =====  ========
 
 The top's worst drop is at the queue SRAMs of the west strip (x = 9.4 um),
@@ -439,9 +439,9 @@ on ``THREADS`` threads, 4 unless given.
 9. Open items
 =============
 
-``signoff/pending`` is empty. The release run R20 passed the sign-off
+``signoff/pending`` is empty. The release run R22 passed the sign-off
 command's release bars at both levels, and ``make handoff`` packed 18 files
-for each level from its databases (``runs/r20_release.rst``).
+for each level from its databases (``runs/r22_release.rst``).
 
 The following items belong to the hand-off itself.
 

@@ -131,3 +131,6 @@ alone ran three windows at a time at about 90 windows an hour. The release of
 1.0.1 waits for one ``make signoff`` of 7a79560 that ends with SIGNOFF PASS
 at both levels and every own step passing; until then release 1.0 (R20)
 stands.
+
+R22 (``runs/r22_release.rst``) made release 1.0.1 at f5c61c5, which gives the
+sign-off command 12 cores.

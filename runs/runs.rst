@@ -357,3 +357,29 @@ Area is the placed standard-cell area without taps and macros.
      - n/a
      - n/a
      - ``r21_release.rst``, ``r21d_gatesim_times.txt``
+   * - R22
+     - f5c61c5, clean clone
+     - ndt_part
+     - release run (``make signoff``, release 1.0.1), lock in place: SIGNOFF
+       PASS with 29 checks
+     - +22.6 (sign-off)
+     - 0.0
+     - +9.8 (FF, sign-off)
+     - 0
+     - 0 judged (108 sampled windows)
+     - 15,171 (sign-off figure)
+     - ``r22_release.rst``, ``r22_release_excerpts.txt``,
+       ``r22_gatesim_times.txt``
+   * - R22
+     - f5c61c5, clean clone
+     - ndt_top
+     - release run (``make signoff``, release 1.0.1), lock in place: SIGNOFF
+       PASS with 30 checks
+     - +29.0 (sign-off)
+     - 0.0
+     - +8.1 (FF, sign-off)
+     - 0
+     - 0 judged (632 sampled windows)
+     - 15,654 (sign-off figure)
+     - ``r22_release.rst``, ``r22_release_excerpts.txt``,
+       ``r22_gatesim_times.txt``
