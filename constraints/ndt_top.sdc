@@ -176,9 +176,11 @@ set_output_delay {*}$reg_side -min 0.0   $csr_outputs
 # ------------------------------------------------------------------------------
 
 # Budgets are 40% of the shift period in shift mode (2000 ps). In the
-# functional mode the SoC holds scan_in static and does not sample scan_out,
-# which still carries the last flop of each chain, so the ports keep only a
-# token 50 ps outside delay there. They stay constrained without an exception.
+# functional mode the SoC holds scan_in static and does not sample scan_out.
+# The top's own 20 chain outputs leave through an AND gate with scan_en and
+# are held low there, and only the partitions' bits carry the last flop of
+# their chains, so the ports keep only a token 50 ps outside delay there.
+# They stay constrained without an exception.
 if {$mode eq "func"} {
     set scan_budget 50.0
 } else {

@@ -20,7 +20,12 @@ module ndt_pipe #(
   // The reset travels down the pipe beside the data, one flop per stage, so
   // that no stage is reset across the whole length of the link. A stage
   // leaves reset in the same cycle as the data behind it and enters reset
-  // a cycle per stage late, which is harmless while the far end is in reset.
+  // a cycle per stage late, so the data ahead of the reset leaves the last
+  // stage at the latest STAGES - 1 cycles after rst_n falls. That is
+  // harmless only while the far end is still in reset then: a far end reset
+  // with rst_n must stay in reset for at least STAGES cycles. The core and
+  // register synchronizers hold every reset for at least three cycles
+  // (ndt_sync_reset), and no pipe of the block is deeper than three stages.
   for (genvar i = 0; i < STAGES; i++) begin : g_stage
     logic [WIDTH-1:0] stage_in;
 

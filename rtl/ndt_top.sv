@@ -78,7 +78,10 @@ module ndt_top
 
   // Core reset tree
   // Every region takes its own registered copy of the core reset, all one
-  // cycle deep, so that the partitions and the top leave reset together.
+  // cycle deep, so that the top's regions enter and leave reset together.
+  // Each partition registers its copy once more and resets all its logic
+  // from that, so the partitions enter and leave reset one cycle after the
+  // top's regions. Every copy stays low for at least three cycles.
   logic       west_rst_n;
   logic       east_rst_n;
   logic       final_rst_n;
@@ -339,8 +342,10 @@ module ndt_top
   // One register beside each partition, then two more to the collector at
   // the east mouth and one to the west strip. The far stages take a copy of
   // the partition reset made beside the partition, which travels with the
-  // data, so that no reset net spans the die. Drop counts are only summed and
-  // sts_ready only holds ingress back, so the delay is harmless.
+  // data, so that no reset net spans the die. The last stage to ndt_frame
+  // thus enters reset two cycles after the partition reset falls, and a drop
+  // count in it leaves in that cycle, while ndt_frame is still in reset,
+  // because every reset copy stays low for at least three cycles.
   logic [3:0][6:0] status_near;
   logic [3:0][6:0] status_east;
   logic [3:0]      status_rst_n;
@@ -498,7 +503,9 @@ module ndt_top
   // Ingress events cross to the east strip in three stages and the frame
   // shift in two. The shift must stay two stages because STATUS has to show
   // the shift of a one-beat frame by the first read after its pt_tlast.
-  // Each pipe takes the reset of the strip it starts in.
+  // Each pipe takes the reset of the strip it starts in. An event in the
+  // last stage of u_event_pipe when the reset falls leaves it while ndt_frame
+  // is still in reset, since the reset stays low for at least three cycles.
   logic [3:0]  east_events;
   logic [4:0]  east_shift;
 

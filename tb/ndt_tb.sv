@@ -1403,6 +1403,140 @@ module ndt_tb;
     play(0);
   endtask
 
+  // The shortest core reset while beats stream at full rate. The source keeps offering beats after
+  // the pulse until pt_tready falls, as a source outside the core domain does, so that beats accepted
+  // in the cycles before the reset acts are cut off in flight. Once pt_tready is back, every counter,
+  // the core causes and STATUS must read as after any core reset. Beat pulse_after is the last one
+  // accepted before the pulse.
+  task automatic stream_through_pulse(input int pulse_after);
+    logic [31:0] data;
+    int          index;
+    int          limit;
+    bit          pulsed;
+    longint unsigned rise_cycle;
+
+    rec_window = 0;
+    index      = 0;
+    pulsed     = 0;
+    rise_cycle = 0;
+    @(negedge clk_core);
+    pt_tdata  = point_mem[0][63:0];
+    pt_tlast  = point_mem[0][64];
+    pt_tvalid = 1'b1;
+    limit     = STALL;
+    forever begin
+      @(negedge clk_core);
+      if (pt_fire) begin
+        index++;
+        limit = STALL;
+      end else begin
+        limit--;
+        check(limit > 0, $sformatf("%s: beat %0d not accepted in %0d cycles", case_name, index, STALL));
+      end
+      if (index < point_count) begin
+        pt_tdata = point_mem[index][63:0];
+        pt_tlast = point_mem[index][64];
+      end else begin
+        pt_tvalid = 1'b0;
+      end
+      if (pulsed && pt_tready === 1'b0) begin
+        break;
+      end
+      if (!pulsed && pt_fire && index == pulse_after + 1) begin
+        rst_core_n = 1'b0;
+        #(period_ns / 4.0);
+        rst_core_n = 1'b1;
+        rise_cycle = cycle;
+        pulsed     = 1;
+      end
+    end
+    check(index > pulse_after + 1, $sformatf("%s: no beat accepted after the pulse", case_name));
+
+    pt_tvalid          = 1'b0;
+    pt_in_frame        = 0;
+    pt_frame_index     = 8;
+    rec_beat_pos       = 0;
+    rec_since_marker   = 0;
+    rec_frame_index    = 8;
+    core_release_cycle = cycle;
+
+    limit = CLEAR + 100;
+    while (pt_tready !== 1'b1) begin
+      @(negedge clk_core);
+      limit--;
+      check(limit > 0, $sformatf("%s: pt_tready not back after the pulse", case_name));
+    end
+    $display("%s: pulse after beat %0d, %0d beats accepted, pt_tready back %0d core cycles after the pin rose",
+             case_name, pulse_after, index, cycle - rise_cycle);
+
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      read_reg(counter_offset(counter), data);
+      check_value($sformatf("%s, pulse after beat %0d: %s", case_name, pulse_after, counter_name(counter)),
+                  data, 32'h0);
+    end
+    expect_reg(REG_IRQ_STATUS, 32'h0000_000F, 32'h0,
+               $sformatf("%s, pulse after beat %0d: core causes", case_name, pulse_after));
+    expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'(SHIFT_RESET << 4) | 32'h1,
+               $sformatf("%s, pulse after beat %0d: STATUS", case_name, pulse_after));
+    check_irq_line();
+  endtask
+
+  // Release with test_mode held high until pt_tready rises, so that the pin bypasses the
+  // synchronizer at the release too. The run prints the cycles from the pin's rise to pt_tready,
+  // then a core reset in func brings the design back from test mode. It runs only with
+  // +time_test_mode and in RTL, since test_mode opens every clock gate of a netlist.
+  task automatic time_test_mode_release();
+    int limit;
+    wait_core(20);
+    @(negedge clk_core);
+    test_mode         = 1'b1;
+    rst_core_n        = 1'b0;
+    core_reset_active = 1;
+    rec_window        = 0;
+    pt_frame_index    = 8;
+    rec_frame_index   = 8;
+    wait_core(2);
+    rst_core_n         = 1'b1;
+    core_release_cycle = cycle;
+    limit = CLEAR + 100;
+    while (pt_tready !== 1'b1) begin
+      @(negedge clk_core);
+      limit--;
+      check(limit > 0, "pt_tready not back after a reset in test mode");
+    end
+    $display("test mode reset: pt_tready back %0d core cycles after the pin rose",
+             cycle - core_release_cycle);
+    test_mode = 1'b0;
+    assert_core_reset(8);
+    release_core_reset();
+    wait_ready();
+  endtask
+
+  // Points, skipped beats and out-of-range beats in turn, so that each kind stands in each of the
+  // cycles before the reset acts in one of three pulses; then frames whose last beat is among them
+  task automatic pulses_in_full_stream();
+    write_reg(REG_CONFIG, 32'h0);
+    begin_directed("pulse_mixed", 0);
+    for (int n = 0; n < 300; n++) begin
+      case (n % 3)
+        0:       add_point(point_beat(n % 256, (7 * n) % 200, 5, 0), 1'b0);
+        1:       add_point(point_beat(n % 256, 9, -4, 1), 1'b0);
+        default: add_point(point_beat(512 + n, -3, 7, 0), 1'b0);
+      endcase
+    end
+    for (int phase = 0; phase < 3; phase++) begin
+      stream_through_pulse(120 + phase);
+    end
+
+    begin_directed("pulse_last", 0);
+    for (int n = 0; n < 40; n++) begin
+      add_point(point_beat(3 * n, 11, -6, 0), n == 39);
+    end
+    for (int before_last = 4; before_last >= 2; before_last--) begin
+      stream_through_pulse(point_count - before_last);
+    end
+  endtask
+
   // Point offered and register read in the first cycle after the release, then the case from scratch
   task automatic replay_after_core_reset();
     logic [31:0] data;
@@ -1752,6 +1886,12 @@ module ndt_tb;
     // Shortest reset in mid-stream, on a west and an east link
     reset_in_stream(0);
     reset_in_stream(1);
+
+    // Shortest reset while beats of every kind stream at full rate
+    pulses_in_full_stream();
+    if ($test$plusargs("time_test_mode")) begin
+      time_test_mode_release();
+    end
   endtask
 
   task automatic run_reset_reg();

@@ -47,13 +47,6 @@ set macro_halo         2.0
 # the gaps between windows, where global route overflowed (run R11c).
 set partition_halo     0.54
 
-# ----------------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------------
-
-set clock_tree_skew      30.0
-set clock_tree_slew      28.0
-set macro_clock_pins     {clk wclk rclk}
-set macro_clock_buffer   BUFx16f_ASAP7_75t_L
-set macro_clock_inverter INVx13_ASAP7_75t_L
-set hold_margin          6.0
+# The clock tree, routing, ECO and finish settings of the top stand in
+# flow/top/route_settings.tcl, which the clock tree stage and every later
+# stage read.

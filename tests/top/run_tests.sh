@@ -16,7 +16,7 @@ declare -A sources=(
   [tb_hash]="$rtl/ndt_pkg.sv $rtl/ndt_hash.sv"
   [tb_queue]="$rtl/ndt_pkg.sv $rtl/ndt_queue.sv $rtl/ndt_sram_64x64.sv $sim/fakeregfile_64x64.v"
   [tb_csr]="$rtl/ndt_pkg.sv $rtl/ndt_csr.sv $rtl/ndt_frame.sv $rtl/ndt_clkgate.sv $sim/ICGx1_ASAP7_75t_R.v"
-  [tb_sync_reset]="$rtl/ndt_sync_reset.sv $sim/INVx1_ASAP7_75t_R.v $sim/AO22x1_ASAP7_75t_R.v"
+  [tb_sync_reset]="$rtl/ndt_sync_reset.sv $sim/INVx1_ASAP7_75t_R.v $sim/AO32x1_ASAP7_75t_R.v"
   [tb_top]="$rtl/ndt_pkg.sv $(ls $rtl/ndt_*.sv | grep -v -e ndt_pkg -e ndt_final -e ndt_fp_) $sim/*.v $root/tests/top/final_standin.sv"
   [tb_stage]="$rtl/ndt_pkg.sv $rtl/ndt_stage.sv $rtl/ndt_sram_64x256.sv $sim/fakeram7_64x256.v"
 )

@@ -51,10 +51,7 @@ module tb_sync_reset;
     expect_out(1'b1, "assertion before an edge");
     @(posedge clk);
     #1;
-    expect_out(1'b1, "assertion, edge 1");
-    @(posedge clk);
-    #1;
-    expect_out(1'b0, "assertion, edge 2");
+    expect_out(1'b0, "assertion, edge 1");
 
     // A pulse shorter than a cycle still resets
     rst_in_n = 1'b1;
@@ -62,13 +59,13 @@ module tb_sync_reset;
     #2;
     rst_in_n = 1'b0;
     #1;
+    // and holds the output low at three edges, then releases it at the fourth
     rst_in_n = 1'b1;
-    repeat (2) @(posedge clk);
-    #1;
-    expect_out(1'b0, "short pulse");
-    repeat (4) @(posedge clk);
-    #1;
-    expect_out(1'b1, "after short pulse");
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge clk);
+      #1;
+      expect_out((edge_count == 4) ? 1'b1 : 1'b0, $sformatf("short pulse, edge %0d", edge_count));
+    end
 
     // Scan bypass follows the pin at once
     test_mode = 1'b1;
