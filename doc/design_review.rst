@@ -189,8 +189,8 @@ or an assertion on the design as it stands, and the result column gives the outc
        them.
      - Serious
      - Each reset passes a two-flop synchronizer with asynchronous clear and then two
-       plain flops. Only that output is distributed, as a timed synchronous reset, so both
-       assertion and release are timed.
+       plain flops. The output, low while either plain flop is low, is distributed as a
+       timed synchronous reset, so both assertion and release are timed.
      - Bench runs ``test=reset_core`` and ``test=reset_reg``; sign-off crossings and
        slack checks.
    * - SR-5

@@ -106,7 +106,9 @@ Ports                          Clock     ``func``                            ``s
 =============================  ========  ==================================  ============
 
 In ``func`` the SoC holds ``scan_in`` static and does not sample
-``scan_out``, which still carries the last flop of each chain. The mean clock
+``scan_out``. The top's own 20 chain outputs (bits 0 to 19) leave through an
+AND gate with ``scan_en`` and are held low in ``func``, and bits 20 to 99
+carry the partitions' chains. The mean clock
 arrival at the top's registers was 572.7 ps after the ``clk_core`` pin at SS
 and 380.8 ps at FF at the clock tree stage of run R14b, and sign-off counted
 the SS budgets from a register clocked 635.4 ps after the pin (late, with the
@@ -181,19 +183,24 @@ section 7.
 ==============  =================================================  ======================
 Reset           Acts at                                            In ``test_mode``
 ==============  =================================================  ======================
-``rst_core_n``  the 4th ``clk_core`` edge after the pin falls,     the 2nd edge, the pin
-                and is released likewise                           bypassing the
+``rst_core_n``  the 3rd ``clk_core`` edge after the pin falls,     the 2nd edge after
+                and the top's logic runs again from the 6th edge   the pin falls or
+                after the pin rises; each partition one core       rises, the pin
+                cycle later                                        bypassing the
                                                                    synchronizer
-``rst_reg_n``   the 3rd ``clk_reg`` edge after the pin falls,      the pin drives the
+``rst_reg_n``   the 2nd ``clk_reg`` edge after the pin falls,      the pin drives the
                 so ``clk_reg_en`` must toggle                      reset directly
 ==============  =================================================  ======================
+
+A pin pulse of any width resets its domain fully: the synchronizer holds its
+output low for at least three cycles.
 
 At power-up the SRAMs and flops hold any value, so both resets must be
 asserted with ``clk_core`` running and ``clk_reg_en`` toggling, and held
 until both have acted. They may be released in either order. After the
 release of ``rst_core_n`` each partition clears its bins over 256 core
-cycles, STATUS.READY is then set, and ``pt_tready`` rises one core cycle
-later. In ``func`` the constraints bound the assertion to one register clock
+cycles. ``pt_tready`` rises when the post-reset clear has finished, and
+STATUS.READY is set one core cycle later. In ``func`` the constraints bound the assertion to one register clock
 period (1739.13 ps) from each pin to its synchronizer, and leave the release
 to the synchronizer.
 
@@ -227,8 +234,9 @@ following table gives the first access after each reset.
 ==============  ==================================================================
 Reset           First access
 ==============  ==================================================================
-``rst_core_n``  A point beat waits until ``pt_tready`` rises, one core cycle after
-                STATUS.READY. The receiver must drop a record packet that the
+``rst_core_n``  A point beat waits until ``pt_tready`` rises. ``pt_tready`` rises
+                when the post-reset clear has finished, and STATUS.READY is set
+                one core cycle later. The receiver must drop a record packet that the
                 reset cut off. Register accesses go on as usual during the reset.
 ``rst_reg_n``   A read or write offered as the pin rises is accepted at the first
                 ``clk_reg`` edge at which the register block is out of reset, and
@@ -243,7 +251,9 @@ Reset           First access
 Scan uses mux-D scan flops, stitched in placement order. ``scan_en`` high
 selects the scan input of every scan flop, and ``test_mode`` high opens every
 clock gate, the register clock gate included, and bypasses both reset
-synchronizers, whose flops are on no chain. The ``shift`` mode holds both
+synchronizers. The two flops with asynchronous clear of each reset
+synchronizer are on no chain and its two plain flops are, so after a scan
+test both resets are asserted and released as at power-up. The ``shift`` mode holds both
 high and shifts at 200 MHz (5000 ps), with 2000 ps budgets on the scan and
 test ports. The ``func`` mode holds both low. The following table gives the
 chains, as ``make scan-shift`` shifted them on the layouts of runs R14b and
@@ -274,8 +284,11 @@ against the chain report of the layout.
 
 The block has one supply, VDD with VSS, at 0.70 V at TT, 0.63 V at SS and
 0.77 V at FF. The top's supply pins are its M9 straps, 1.600 um wide on a
-10.8 um pitch, and each partition's are its M8 straps, which the M9 straps
-above them reach by vias. The following table gives the supply model that the
+5.6 um pitch above M8 straps of the same width and pitch, and each
+partition's are its M8 straps, 1.600 um wide on a 5.4 um pitch, which the
+M9 straps above them reach by vias. ``flow/top/settings.tcl`` and
+``flow/settings/ndt_part.tcl`` give every strap of both grids, and the
+specification, section 12.4, lists them. The following table gives the supply model that the
 IR figures assume, from the specification, section 12.4, and the top's
 sign-off configuration.
 
@@ -287,7 +300,8 @@ Bumps                     flip-chip, on a 25 um checkerboard centred on the
                           x and y
 Pad                       16 um
 Feed into the grid        points on the M9 straps of the rail under each pad,
-                          6 um apart along each strap (990 points per rail)
+                          6 um apart along each strap (1872 points on VDD
+                          and 1863 on VSS, ``signoff/ndt_top.toml``)
 Drop limit                2.5% of 700 mV per rail for the block, 0.5% inside
                           a partition and 2.0% in the top's grid
 ========================  ====================================================

@@ -339,6 +339,11 @@ Bits   Field            Access  Reset  Description
 31:8   reserved         RO      0
 =====  ===============  ======  =====  ====================================================
 
+A read returns the fields held at the ``clk_reg`` edge that accepts it. FRAME_OPEN, DRAINING
+and FRAME_SHIFT change at the third core edge after the edge that accepts the beat that opens
+or ends a frame, DRAINING clears two core cycles before ``pt_tready`` rises again, and READY
+is set one core cycle after ``pt_tready`` rises.
+
 5.5 IRQ_STATUS and IRQ_ENABLE
 -----------------------------
 
@@ -366,8 +371,8 @@ by ``rst_core_n``. CFG_ERR lives in the register domain and is reset by ``rst_re
 POINTS to FRAMES are 32-bit counters that wrap. They live in core flops and are reset by
 ``rst_core_n`` only. RECORDS counts record packets, and FRAMES counts marker packets, each
 when its last beat is accepted on ``rec_``. A counter counts its event a few core cycles
-after the transfer or the decision that causes it, so a testbench compares counters once the
-block is idle (STATUS bits 3:1 clear).
+after the transfer or the decision that causes it, so a testbench compares counters a few
+core cycles after the last frame's marker packet has been accepted on ``rec_``.
 
 6. Interrupt
 ============
@@ -388,13 +393,19 @@ clear is over by then. No event is lost to a clear.
 --------------------
 
 Each reset pin is asserted asynchronously and released through a synchronizer in its
-domain. In the core domain the synchronizer's output passes one register of the reset tree
-to every region, so the reset acts on the logic at the fourth ``clk_core`` edge after the pin
-falls, and at the second in ``test_mode``, where the pin bypasses the synchronizer. It is
-released likewise, and every region and partition leaves reset in the same cycle. In the
-register domain the reset acts at the third ``clk_reg`` edge after the pin falls. The register
-synchronizer runs on ``clk_reg``, so ``clk_reg_en`` must toggle for the register reset to
-take effect. In ``test_mode`` the pins drive the resets directly. The following table gives
+domain. A pin pulse of any width resets its domain fully. In the core domain the
+synchronizer's output passes one register of the reset tree to every region of the top, so
+the reset acts on the top's logic at the third ``clk_core`` edge after the pin falls, and at
+the second in ``test_mode``, where the pin bypasses the synchronizer. The top's logic runs
+again from the sixth ``clk_core`` edge after the pin rises, and from the second in
+``test_mode``. The top's regions enter and leave reset in the same cycle. Each partition
+registers its ``rst_n`` once more and resets all its logic from that copy, so it enters and
+leaves reset one core cycle after the top's regions. In the register domain the reset acts at
+the second ``clk_reg`` edge after the pin falls. The register synchronizer runs on
+``clk_reg``, so ``clk_reg_en`` must toggle for the register reset to take effect. In
+``test_mode`` the pins drive the resets directly. A domain is in reset from its acting edge
+until its release. A transfer accepted at the acting edge is lost with those in flight, and
+``csr_arready`` is low from the ``clk_reg`` cycle before that edge. The following table gives
 what each reset does.
 
 .. list-table::
@@ -442,8 +453,10 @@ domain leaves the port as it is, except where the table says otherwise.
      - After the reset ends
    * - ``pt_tready``
      - low (core)
-     - Stays low until the post-reset clear has finished, then rises at the core cycle after
-       STATUS.READY is set. A beat offered earlier waits.
+     - ``pt_tready`` rises when the post-reset clear has finished, and STATUS.READY is set
+       one core cycle later. The rise comes 267 core cycles after the rise of ``rst_core_n``
+       in ``func`` and 263 in ``test_mode`` (bench ``test=reset_core``, run R23a). A beat
+       offered earlier waits.
    * - ``rec_tvalid``, ``rec_tlast``
      - low (core)
      - Stay low until the first record or marker packet of a frame.

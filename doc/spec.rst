@@ -645,10 +645,16 @@ drives a synchronizer ``ndt_sync_reset`` clocked in its domain, built as follows
 * two further flops without asynchronous clear
 * a bypass in ``test_mode``, in which the pin drives the reset directly for scan control
 
-Only the output of the last flop is distributed, and the logic uses it as an ordinary timed
-synchronous reset, so both assertion and release are timed paths. The top registers the
-core reset once more for each partition, and the partition registers its ``rst_n`` next to
-the pin. No port accepts a transfer while the logic behind it is in reset.
+The reset is low while either of the two plain flops is low, so a pin pulse of any width
+holds it low for at least three cycles, and it is released as the last flop rises. The logic
+uses it as an ordinary timed synchronous reset, so both assertion and release are timed
+paths. The top registers the core reset once for each region and each partition, and the
+partition registers its ``rst_n`` once more next to the pin, so it enters and leaves reset one
+core cycle after the top's regions. A register chain whose stages take the reset one cycle
+apart (``ndt_pipe``) keeps the data ahead of the reset moving, so its far end must stay in
+reset for at least as many cycles as the chain has stages. No chain is deeper than three
+stages, the three cycles of the shortest reset. No port accepts a transfer while the logic
+behind it is in reset.
 
 A reset of one domain alone leaves the other running. A core reset restarts the map. It
 empties the queues, clears the bins again over 256 cycles, empties the finalize unit and the
@@ -666,9 +672,10 @@ Scan uses mux-D scan flops, which the layout swaps in for the plain flops. Chain
 most 1,000 flops and are stitched in placement order. Each partition has
 ``PART_SCAN_CHAINS`` = 20 chains and the top ``TOP_SCAN_CHAINS`` = 20, so the top has
 ``SCAN_CHAINS`` = 100 scan inputs and outputs. The partition chains are brought out one for
-one, with chain j of ``u_part``\ i on bit 20 + 20i + j. The reset synchronizer flops are
-left off the chains, since in test mode the reset pins drive the reset directly. The chains
-are not stitched in the RTL, where the top's chain outputs are tied to 0.
+one, with chain j of ``u_part``\ i on bit 20 + 20i + j. The two flops with asynchronous
+clear of each reset synchronizer are on no chain and its two plain flops are, so after a
+scan test both resets are asserted and released as at power-up. The chains are not stitched
+in the RTL, where the top's chain outputs are tied to 0.
 
 11.4 Clock gating
 -----------------
@@ -711,11 +718,11 @@ following table gives the pin groups as shares of the edge, from west to east.
 =====  ============  =========================================================
 Group  Share         Ports
 =====  ============  =========================================================
-upd    0.02 to 0.30  ``upd_valid``, ``upd_data``, ``upd_credit``
-west   0.30 to 0.46  ``rst_n``, ``sts_*``
+upd    0.02 to 0.14  ``upd_valid``, ``upd_data``, ``upd_credit``
+west   0.16 to 0.46  ``rst_n``, ``sts_*``
 clock  0.49 to 0.51  ``clk_core``
-test   0.54 to 0.70  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-drn    0.70 to 0.98  ``drn_valid``, ``drn_data``, ``drn_last``, ``drn_credit``
+test   0.54 to 0.84  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+drn    0.86 to 0.98  ``drn_valid``, ``drn_data``, ``drn_last``, ``drn_credit``
 =====  ============  =========================================================
 
 12.2 Top
@@ -792,14 +799,18 @@ each strap pair).
 Layer    ndt_part                                  ndt_top
 =======  ========================================  ========================================
 M1, M2   rails on every row                        rails on every row outside the partitions
-M5       0.120 um on a 5.4 um pitch                0.120 um on a 5.4 um pitch
-M6       0.288 um on a 5.4 um pitch                0.288 um on a 5.4 um pitch
-M7       0.544 um on a 10.8 um pitch               0.544 um on a 10.8 um pitch
-M8       1.600 um on a 16.2 um pitch, supply pins  1.600 um on a 10.8 um pitch
-M9       none                                      1.600 um on a 10.8 um pitch, supply pins
+M5       0.120 um on a 2.7 um pitch, and on a      0.120 um on a 5.4 um pitch, and on a
+         1.08 um pitch over the SRAMs              1.08 um pitch over the SRAMs
+M6       0.288 um on a 5.4 um pitch                0.288 um on a 5.4 um pitch, and on a
+                                                   2.7 um pitch over the SRAMs
+M7       0.544 um on a 5.4 um pitch                0.544 um on a 10.8 um pitch, and on a
+                                                   5.4 um pitch over the SRAMs
+M8       1.600 um on a 5.4 um pitch, supply pins   1.600 um on a 5.6 um pitch
+M9       none                                      1.600 um on a 5.6 um pitch, supply pins
 =======  ========================================  ========================================
 
-The SRAMs have their supply rails on M4, which the M5 straps reach. The top's M9 straps are
+The table follows ``flow/settings/ndt_part.tcl`` and ``flow/top/settings.tcl``. The SRAMs
+have their supply rails on M4, which the M5 straps reach. The top's M9 straps are
 its supply pins, fed from the SoC's bumps at a 50 um pitch per rail. Each bump is modelled
 as source points on the M9 straps under its 16 um pad. The partitions' M8 straps are joined
 to the M9 straps above them by vias.
@@ -933,11 +944,12 @@ clock edge outside the block. The following table gives the budgets of the top.
      - 300 ps input delay
    * - ``rst_core_n``, ``rst_reg_n``
      - none
-     - asynchronous. Assertion reaches both synchronizers within one core period, and the
-       release is timed from the synchronizer.
+     - asynchronous. Assertion reaches both synchronizers within one register clock period
+       (1739.13 ps), and the release is timed from the synchronizer.
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - ``clk_core``
-     - 40% of the period (347.8 ps in ``func``, 2000 ps in ``shift``)
+     - 2000 ps in ``shift``, and in ``func`` 50 ps with setup from ``scan_in`` cut, since
+       the ports are static there
    * - all inputs and outputs
      -
      - driven by ``BUFx4_ASAP7_75t_R``, 4 fF output load unless given above
@@ -949,8 +961,9 @@ or output delay, and ``rst_n`` is timed as data, because it arrives registered f
 15. RTL freeze
 ==============
 
-The RTL is frozen at commit b03d879, the last commit that changed a file under ``rtl/``. The
-frozen RTL is the one that the routed partition, the outline of section 12.5 and the whole
-sign-off runs of the run table were built from. From the freeze on, a change to a file under
-``rtl/`` needs a reason from a report, a review finding or a failing test, and its commit
-names that reason.
+The RTL was frozen at commit b03d879. The routed partition and the outline of section 12.5
+were built from it. From the freeze on, a change to a file under ``rtl/`` needs a reason from
+a report, a review finding or a failing test, and its commit names that reason. One commit
+has changed ``rtl/`` since: a00b299, after a failing bench case of ``test=reset_core``, holds
+every reset for at least three cycles (section 11.2). It changes ``ndt_sync_reset`` and
+comments of ``ndt_top`` and ``ndt_pipe``, and leaves the partition's RTL as it was.

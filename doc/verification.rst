@@ -34,6 +34,15 @@ following table lists its runs and what each covers.
        in the first cycle after it, a test-mode core reset, and the shortest core
        reset (a pin pulse between two clock edges) cutting a stream into
        partitions 0 and 1, followed by a burst that keeps the receiving FIFO full.
+       Then the shortest core reset while points, skipped and out-of-range beats
+       stream at full rate, with each kind and with a frame's last beat in each
+       of the cycles before the reset acts, the source offering beats until
+       ``pt_tready`` falls; once ``pt_tready`` is back, every counter,
+       IRQ_STATUS 3:0 and STATUS must read as after any core reset. The run
+       prints the core cycles from the pin's rise to ``pt_tready``. With
+       ``+time_test_mode`` (RTL only, since ``test_mode`` opens every clock
+       gate of a netlist) it also times the release with ``test_mode`` held
+       high.
    * - ``test=reset_reg``
      - Register reset alone in mid-frame, CONFIG written during a frame and during
        finalization, an access in the first cycle after the reset.
