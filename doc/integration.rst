@@ -22,10 +22,11 @@ specification. This document gives what the SoC needs to place, clock, reset,
 test and supply the block, and what the hand-off holds.
 
 Figures name the run that measured them, as recorded in ``runs/``. Both
-levels are signed off by the release run R22 (release 1.0.1), one ``make
-signoff`` on a clean checkout of f5c61c5 with the lock in place and the sign-off
-command's release bars (SIGNOFF PASS at both). Its layouts equal those of
-R20, R14b and R16, whose runs gave the same figures. Section 9 lists what is open.
+levels of commit a00b299 are signed off by run R23, one ``make signoff``
+with the sign-off command recording its figures (SIGNOFF PASS at both). It
+is not a release: release 1.0.1 (f5c61c5, run R22) has the reset fault that
+a00b299 mends (interface document, section 7.1). The partition's layout is
+that of R20 and R22, byte for byte. Section 9 lists what is open.
 
 2. Pins and port budgets
 ========================
@@ -34,22 +35,21 @@ R20, R14b and R16, whose runs gave the same figures. Section 9 lists what is ope
 ------------
 
 The following table gives the signal pins of ``ndt_top`` by edge and layer,
-as placed in the final layout of run R14b, whose pin placement is that of
-run R11k.
+as placed in the final layout of run R23 (read from its DEF).
 
 =====  =====  ====  ================================================================
 Edge   Layer  Pins  Ports
 =====  =====  ====  ================================================================
-West   M4     39    ``pt_tdata`` (38 bits), ``pt_tlast``
-West   M6     28    ``pt_tdata`` (26 bits), ``pt_tvalid``, ``pt_tready``
-East   M4     76    ``rec_tdata`` (75 bits), ``rec_tready``
-East   M6     55    ``rec_tdata`` (53 bits), ``rec_tvalid``, ``rec_tlast``
-South  M5     62    ``csr_*`` (61 bits), ``irq``
-South  M7     45    ``csr_*`` (45 bits)
-North  M5     134   ``scan_in`` (66 bits), ``scan_out`` (66 bits), ``test_mode``,
-                    ``rst_reg_n``
-North  M7     72    ``clk_core``, ``clk_reg_en``, ``rst_core_n``, ``scan_en``,
-                    ``scan_in`` (34 bits), ``scan_out`` (34 bits)
+West   M4     40    ``pt_tdata`` (37 bits), ``pt_tvalid``, ``pt_tready``, ``pt_tlast``
+West   M6     27    ``pt_tdata`` (27 bits)
+East   M4     72    ``rec_tdata`` (70 bits), ``rec_tready``, ``rec_tlast``
+East   M6     59    ``rec_tdata`` (58 bits), ``rec_tvalid``
+South  M5     60    ``csr_*`` (59 bits), ``irq``
+South  M7     47    ``csr_*`` (47 bits)
+North  M5     135   ``scan_in`` (66 bits), ``scan_out`` (66 bits), ``test_mode``,
+                    ``rst_core_n``, ``clk_reg_en``
+North  M7     71    ``clk_core``, ``rst_reg_n``, ``scan_en``, ``scan_in`` (34 bits),
+                    ``scan_out`` (34 bits)
 =====  =====  ====  ================================================================
 
 The 511 signal pins lie on the die edge. The point and record pins stand in a
@@ -61,7 +61,7 @@ at the head of the vertical channel, beside ``scan_en``, ``test_mode`` and
 x = 278.4 and 338.3 um, and each of the 40 scan pins of the top's own chains
 above the strip that holds the first or last flop of its chain (x = 9.9 to
 754.5 um). ``clk_reg_en``
-and ``rst_reg_n`` stand at x = 583.8 um, above the register block. VDD and
+and ``rst_reg_n`` stand at x = 583.6 and 583.5 um, above the register block. VDD and
 VSS are brought out on the M9 straps (section 6).
 
 2.2 Partition pins
@@ -109,10 +109,10 @@ In ``func`` the SoC holds ``scan_in`` static and does not sample
 ``scan_out``. The top's own 20 chain outputs (bits 0 to 19) leave through an
 AND gate with ``scan_en`` and are held low in ``func``, and bits 20 to 99
 carry the partitions' chains. The mean clock
-arrival at the top's registers was 572.7 ps after the ``clk_core`` pin at SS
-and 380.8 ps at FF at the clock tree stage of run R14b, and sign-off counted
-the SS budgets from a register clocked 635.4 ps after the pin (late, with the
-aging derate). The SoC's interface registers must be balanced against the
+arrival at the top's registers was 559.2 ps after the ``clk_core`` pin at SS
+and 369.1 ps at FF at the clock tree stage of run R23, and sign-off gave the
+``clk_core`` arrival as 586.3 ps at SS (late, with the aging derate) and
+386.5 ps at FF. The SoC's interface registers must be balanced against the
 mean arrival for these budgets to hold.
 
 Each port of ``ndt_part`` has a flop next to its pin on both sides of the
@@ -256,9 +256,8 @@ synchronizer are on no chain and its two plain flops are, so after a scan
 test both resets are asserted and released as at power-up. The ``shift`` mode holds both
 high and shifts at 200 MHz (5000 ps), with 2000 ps budgets on the scan and
 test ports. The ``func`` mode holds both low. The following table gives the
-chains, as ``make scan-shift`` shifted them on the layouts of runs R14b and
-R16 (100 of 100 top chains
-and 20 of 20 partition chains).
+chains, as ``make scan-shift`` shifted them on the layouts of run R23
+(100 of 100 top chains and 20 of 20 partition chains).
 
 ==================  ======  =========================  ===========================  =====
 Chains              Count   Ports                      Flops per chain              Flops
@@ -270,7 +269,7 @@ All                 100                                                         
 ==================  ======  =========================  ===========================  =====
 
 Every chain passes a bit from ``scan_in`` to ``scan_out`` without inversion
-(R14b, R16).
+(R23).
 The longest chain takes 916 shift cycles, 4.58 us at 200 MHz. The hand-off
 lists every chain with its ports, length, polarity and first and last flop
 (``<level>_scan_chains.txt``), traced in the final netlist and checked
@@ -315,8 +314,8 @@ workload at TT.
 ==========================  ==========  ======  =================================================
 Level                       Power       Run     Scope
 ==========================  ==========  ======  =================================================
-``ndt_part``, one copy      90.13 mW    R22     ``u_part0`` in the top's bench
-``ndt_top``, whole block    458.6 mW    R22     the top's cells and six SRAMs, with each
+``ndt_part``, one copy      90.13 mW    R23     ``u_part0`` in the top's bench
+``ndt_top``, whole block    458.2 mW    R23     the top's cells and six SRAMs, with each
                                                 partition counted with its own run's power
 ==========================  ==========  ======  =================================================
 
@@ -329,14 +328,14 @@ out, and the SRAM power is estimated (section 7).
 The drop inside a partition adds to the drop of the top grid that feeds it,
 so the limit is split between the levels. The following table gives the
 static drop of each level against its share, from ``make check-ir-sum`` on
-run R22.
+run R23.
 
 ============  =====  =====  =====  ========
 Level         Share  VDD    VSS    Run
 ============  =====  =====  =====  ========
-``ndt_part``  0.5%   0.22%  0.30%  R22
-``ndt_top``   2.0%   1.48%  1.40%  R22
-Sum           2.5%   1.70%  1.69%  R22
+``ndt_part``  0.5%   0.22%  0.30%  R23
+``ndt_top``   2.0%   1.48%  1.39%  R23
+Sum           2.5%   1.70%  1.69%  R23
 ============  =====  =====  =====  ========
 
 The top's worst drop is at the queue SRAMs of the west strip (x = 9.4 um),
@@ -453,9 +452,12 @@ on ``THREADS`` threads, 4 unless given.
 9. Open items
 =============
 
-``signoff/pending`` is empty. The release run R22 passed the sign-off
-command's release bars at both levels, and ``make handoff`` packed 18 files
-for each level from its databases (``runs/r22_release.rst``).
+``signoff/pending`` is empty. Run R23 passed the sign-off at both levels of
+a00b299 with the command recording its figures, and ``make handoff`` packed
+18 files for each level from its databases (``runs/r23_reset_mend.rst``).
+a00b299 is not a release: the release run R22 of release 1.0.1
+(``runs/r22_release.rst``) passed the release bars on the RTL before the
+reset mend.
 
 The following items belong to the hand-off itself.
 

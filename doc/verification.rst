@@ -233,8 +233,17 @@ three cannot change any value at the ports, for the reasons below.
      - Caught by case ``probe_order`` of ``test=dr1``: with the wrong home slot a
        later point takes the slot of an earlier one in retry, which is dropped.
    * - 92, ``ndt_part.sv``, ``reset_n`` stuck at 1 in the ``upd_credit`` reset
-     - Caught by the shortest core reset of ``test=reset_core``: the queue leaves
-       the reset with 17 credits and overruns the 16-entry receiving FIFO.
+     - Caught by the shortest core reset of ``test=reset_core`` up to R22, when
+       that reset lasted two cycles: the queue left the reset with 17 credits and
+       overran the 16-entry receiving FIFO. Since a00b299 every reset lasts at
+       least three cycles, and the mutant survives (R23). The register loads the
+       FIFO's pop in every cycle; its last pulse from before the reset leaves it
+       at the partition's first reset edge, which is the second edge of the
+       top's reset. It enters the first stage of the credit pipe, or for a west
+       partition the queue itself, and the top's reset clears both up to its
+       third edge, so the pulse is never counted. From the partition's second
+       reset edge on the register holds 0, because the FIFO is in reset. The mutant cannot change a value at the
+       ports.
    * - 15, ``ndt_drain.sv``, bit 1 of ``bank_q`` stuck at 0 in the bank select
      - The clear of bank 2's bin also writes zeros into bank 0's bin at the same
        slot, which the same drain pass has already cleared, and the banks are idle

@@ -383,3 +383,39 @@ Area is the placed standard-cell area without taps and macros.
      - 15,654 (sign-off figure)
      - ``r22_release.rst``, ``r22_release_excerpts.txt``,
        ``r22_gatesim_times.txt``
+   * - R23a
+     - 7df5394 RTL and a00b299
+     - ndt_top (bench)
+     - ``test=reset_core`` with the shortest core reset in a full-rate
+       stream: FAIL on 7df5394's RTL (POINTS 1), PASS on a00b299
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r23_reset_mend.rst``
+   * - R23
+     - a00b299
+     - ndt_part
+     - ``make signoff SIGNOFF_FLAGS=--record``, lock in place: SIGNOFF PASS
+       with 28 checks; layout byte for byte that of R20 and R22
+     - +22.6 (sign-off)
+     - 0.0
+     - +9.8 (FF, sign-off)
+     - 0
+     - 0 judged (108 sampled windows)
+     - 15,171 (sign-off figure)
+     - ``r23_reset_mend.rst``, ``r23_excerpts.txt``, ``r23_gatesim_times.txt``
+   * - R23
+     - a00b299
+     - ndt_top
+     - ``make signoff SIGNOFF_FLAGS=--record``, lock in place: SIGNOFF PASS
+       with 29 checks
+     - +16.3 (sign-off)
+     - 0.0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0 judged (632 sampled windows)
+     - 15,624 (sign-off figure)
+     - ``r23_reset_mend.rst``, ``r23_excerpts.txt``, ``r23_gatesim_times.txt``

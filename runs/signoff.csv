@@ -17,16 +17,16 @@ ndt_part,wire_length_um,600165
 ndt_top,bench_cycles,101016
 ndt_top,bench_finalize_cycles_per_voxel,123
 ndt_top,bench_points_per_kcycle,1000
-ndt_top,cell_area_um2,15653.8
+ndt_top,cell_area_um2,15624.2
 ndt_top,core_area_um2,295703
 ndt_top,die_area_um2,307601
 ndt_top,excepted_endpoints,272
 ndt_top,exceptions,7
-ndt_top,hold_slack_ns,0.008054
+ndt_top,hold_slack_ns,0.0076
 ndt_top,max_delays_ns,1.73913
 ndt_top,period_ns,0.869565
-ndt_top,power_mw,458.588
-ndt_top,setup_slack_ns,0.028974
-ndt_top,synth_cells,59707
+ndt_top,power_mw,458.239
+ndt_top,setup_slack_ns,0.016315
+ndt_top,synth_cells,59730
 ndt_top,timed_endpoints,77130
-ndt_top,wire_length_um,671520
+ndt_top,wire_length_um,693065
