@@ -192,8 +192,10 @@ Reset           Acts at                                            In ``test_mod
                 so ``clk_reg_en`` must toggle                      reset directly
 ==============  =================================================  ======================
 
-A pin pulse of any width resets its domain fully: the synchronizer holds its
-output low for at least three cycles.
+In ``func`` a pin pulse of any width resets its domain fully. In
+``test_mode`` a reset acts only at the clock edges at which its pin is low,
+and ``rst_core_n`` must be held low across at least three ``clk_core``
+edges.
 
 At power-up the SRAMs and flops hold any value, so both resets must be
 asserted with ``clk_core`` running and ``clk_reg_en`` toggling, and held

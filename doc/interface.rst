@@ -392,21 +392,22 @@ clear is over by then. No event is lost to a clear.
 7.1 Reset per domain
 --------------------
 
-Each reset pin is asserted asynchronously and released through a synchronizer in its
-domain. A pin pulse of any width resets its domain fully. In the core domain the
-synchronizer's output passes one register of the reset tree to every region of the top, so
-the reset acts on the top's logic at the third ``clk_core`` edge after the pin falls, and at
-the second in ``test_mode``, where the pin bypasses the synchronizer. The top's logic runs
-again from the sixth ``clk_core`` edge after the pin rises, and from the second in
-``test_mode``. The top's regions enter and leave reset in the same cycle. Each partition
-registers its ``rst_n`` once more and resets all its logic from that copy, so it enters and
-leaves reset one core cycle after the top's regions. In the register domain the reset acts at
-the second ``clk_reg`` edge after the pin falls. The register synchronizer runs on
-``clk_reg``, so ``clk_reg_en`` must toggle for the register reset to take effect. In
-``test_mode`` the pins drive the resets directly. A domain is in reset from its acting edge
-until its release. A transfer accepted at the acting edge is lost with those in flight, and
-``csr_arready`` is low from the ``clk_reg`` cycle before that edge. The following table gives
-what each reset does.
+Each reset pin is asserted asynchronously and released through a synchronizer in its domain.
+In ``func`` a pin pulse of any width resets its domain fully. In ``test_mode`` a reset acts
+only at the clock edges at which its pin is low, and ``rst_core_n`` must be held low across
+at least three ``clk_core`` edges. In the core domain the synchronizer's output passes one
+register of the reset tree to every region of the top, so the reset acts on the top's logic
+at the third ``clk_core`` edge after the pin falls, and at the second in ``test_mode``,
+where the pin bypasses the synchronizer. The top's logic runs again from the sixth
+``clk_core`` edge after the pin rises, and from the second in ``test_mode``. The top's
+regions enter and leave reset in the same cycle. Each partition registers its ``rst_n`` once
+more and resets all its logic from that copy, so it enters and leaves reset one core cycle
+after the top's regions. In the register domain the reset acts at the second ``clk_reg``
+edge after the pin falls. The register synchronizer runs on ``clk_reg``, so ``clk_reg_en``
+must toggle for the register reset to take effect. In ``test_mode`` the pins drive the
+resets directly. A domain is in reset from its acting edge until its release. A transfer
+accepted at the acting edge is lost with those in flight, and ``csr_arready`` is low from
+the ``clk_reg`` cycle before that edge. The following table gives what each reset does.
 
 .. list-table::
    :header-rows: 1

@@ -653,8 +653,8 @@ partition registers its ``rst_n`` once more next to the pin, so it enters and le
 core cycle after the top's regions. A register chain whose stages take the reset one cycle
 apart (``ndt_pipe``) keeps the data ahead of the reset moving, so its far end must stay in
 reset for at least as many cycles as the chain has stages. No chain is deeper than three
-stages, the three cycles of the shortest reset. No port accepts a transfer while the logic
-behind it is in reset.
+stages, the three cycles of the shortest reset in ``func``. No port accepts a transfer while
+the logic behind it is in reset.
 
 A reset of one domain alone leaves the other running. A core reset restarts the map. It
 empties the queues, clears the bins again over 256 cycles, empties the finalize unit and the
